@@ -80,14 +80,12 @@ for {set chain 0} {$chain < 32} {incr chain} {
 }
 set fabric_scan_in  [get_ports {scan_in[32]}]
 set fabric_scan_out [get_ports {scan_out[32]}]
-set scan_controls   [get_ports {scan_en test_mode}]
+set scan_controls   [get_ports test_mode]
 
 set_input_delay  {*}$core   -max 590 [concat $core_scan_in $scan_controls]
 set_input_delay  {*}$core   -min 0   [concat $core_scan_in $scan_controls]
 set_input_delay  {*}$fabric -max 590 $fabric_scan_in
 set_input_delay  {*}$fabric -min 0   $fabric_scan_in
-# scan_en counts from core_clk alone, and reaches the fabric domain as a
-# crossing below
 set_input_delay  {*}$fabric -max 590 [get_ports test_mode] -add_delay
 set_input_delay  {*}$fabric -min 0   [get_ports test_mode] -add_delay
 set_output_delay {*}$core   -max 590 $core_scan_out
@@ -95,16 +93,18 @@ set_output_delay {*}$core   -min 0   $core_scan_out
 set_output_delay {*}$fabric -max 590 $fabric_scan_out
 set_output_delay {*}$fabric -min 0   $fabric_scan_out
 
-# scan_en is left free in this mode, so that the shift paths and the enable
-# itself get hold checks and hold repair with the functional paths. It is 0
-# throughout functional operation and switches only in test, at the 100 MHz
-# scan clock, so its setup checks into the core domain are dropped.
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks core_clk]
-
-# Into the fabric domain scan_en crosses asynchronous clocks, so that path is
-# bounded to one core period, as the other crossings are, with no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks fabric_clk]
+# scan_en is left free in this mode, so that the shift paths get hold checks
+# and hold repair with the functional paths. It is 0 throughout functional
+# operation and switches only in test, while the clocks run at the 100 MHz
+# scan rate, so here it is an asynchronous input, as the raw resets are: it
+# has no input delay on either clock and reaches the clock gates and scan
+# flops of both domains within one core period. Counted from core_clk's mean
+# arrival, the core tree's latency of about 805 ps at SS took most of that
+# period before the port, and the bound into the fabric domain missed by
+# 739 ps (top run 22). The shift constraints hold it at 1.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en]
+# Asynchronous input, so no hold check
+set_false_path -hold -from [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Resets

@@ -14,6 +14,16 @@ read_constraints flow/sdc/wcb_top.func.sdc
 set_propagated_clock [all_clocks]
 
 # =============================================================================
+# Hand-off files
+# =============================================================================
+# Extraction drops the router's patches from the database, so the database
+# and the DEF are written first, as in the slice flow, whose run 20 lost them.
+write_db      $build/final.odb
+write_verilog $build/final.v
+write_def     $build/final.def
+write_sdc     $build/final.sdc
+
+# =============================================================================
 # Extraction
 # =============================================================================
 # The kit has one set of extraction rules, which serves every corner, so the
@@ -35,16 +45,9 @@ foreach corner $top_corners {
 check_macros
 check_notch
 check_bump_supplies VDD VSS
-check_top_constraints {core_rst_n fabric_rst_n}
+check_top_constraints $asynchronous_inputs
 
 report_clock_tree_figures
 report_top "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# =============================================================================
-# Hand-off files
-# =============================================================================
-write_db      $build/final.odb
-write_verilog $build/final.v
-write_def     $build/final.def
-write_sdc     $build/final.sdc

@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # The grid itself was checked in its own stage, and is checked again at the end
 check_macros
 check_notch
-check_top_constraints {core_rst_n fabric_rst_n}
+check_top_constraints $asynchronous_inputs
 
 # -----------------------------------------------------------------------------
 # Global placement
@@ -223,7 +223,7 @@ set failed [catch {
     check_macros
     check_notch
     check_bump_supplies VDD VSS
-    check_top_constraints {core_rst_n fabric_rst_n}
+    check_top_constraints $asynchronous_inputs
 } message]
 if {$failed} {
     write_db $build/place_failed.odb

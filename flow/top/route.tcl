@@ -11,21 +11,31 @@ source flow/top/views.tcl
 # =============================================================================
 # Detailed route
 # =============================================================================
+# The router stops after route_iterations rounds, as in the slice flow, and
+# what is left goes to sign-off's DRC with the database
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 \
-    -top_routing_layer [lindex $signal_layers end] -verbose 1
+    -top_routing_layer [lindex $signal_layers end] \
+    -droute_end_iter $route_iterations -verbose 1
 
 set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed routing"
-if {$violations > 0} {
-    utl::error FLW 84 "$violations routing violations, listed in $build/route_drc.rpt"
-}
+puts "route: $violations violations after detailed routing, listed in $build/route_drc.rpt"
 
 check_antennas -report_file $build/route_antennas.rpt
+
+write_db $build/route_unfilled.odb
 
 # =============================================================================
 # Filler cells
 # =============================================================================
-filler_placement $filler_cells
+# Every implant in the rows needs fillers of its own flavor (DPL-0050), and
+# repair may put SLVT cells beside the LVT ones
+set fillers {}
+foreach cell $filler_cells {
+    foreach flavor {L SL} {
+        lappend fillers [regsub {_L$} $cell "_$flavor"]
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -23,6 +23,10 @@ set bus_pin_step  0.48
 set side_pin_step 0.192
 set scan_pin_step 2.4
 
+# Inputs with no input delay, bounded by set_max_delay in the functional
+# constraints: the raw resets, and scan_en, which is 0 in functional operation
+set asynchronous_inputs {core_rst_n fabric_rst_n scan_en}
+
 # =============================================================================
 # Power grid
 # =============================================================================
@@ -86,8 +90,13 @@ set hold_margin          10
 # are freed for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Rip-up rounds of the global routes that only estimate parasitics
+# Rip-up rounds of the global routes that only estimate parasitics, and of
+# the global route that the detailed router follows
 set estimate_iterations  3
+set grt_iterations       20
+
+# Detailed routing rounds; the slice's router stalled from its 13th on
+set route_iterations     20
 
 # =============================================================================
 # Antennas and filler
