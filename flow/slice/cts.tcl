@@ -45,6 +45,60 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 repair_clock_nets
 detailed_placement
 
+# The builder can leave a register on an inner net of the tree, far from the
+# buffer that drives it: in run 22, u_merge.s1_ram_write[0] sat 92 um from
+# its driver, on a net with six leaf buffers, and its clock slew was 77 ps at
+# TT against 60 ps. Each register clock pin more than stray_clock_distance
+# from its driver on such a net is moved to the net of the nearest leaf
+# buffer that the same net drives, one buffer deeper.
+proc hang_stray_clock_sinks {max_distance} {
+  set block [ord::get_db_block]
+  set limit [expr {round($max_distance * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set leaves {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {[string match clkbuf_leaf_* [$inst getName]] && $pin eq "A"} {
+        lappend leaves $inst
+      } elseif {$pin eq "CLK" && [[$inst getMaster] isSequential]} {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $leaves]} continue
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set target [[$best findITerm Y] getNet]
+      puts [format "stray clock sink %s on %s moved to %s (%.1f um away)" \
+        [[$iterm getInst] getName] [$net getName] [$target getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+  }
+  puts "clock tree: $moved stray register clock pins moved to leaf nets"
+}
+hang_stray_clock_sinks $stray_clock_distance
+
 # =============================================================================
 # Constraints on the built tree
 # =============================================================================

@@ -33,7 +33,7 @@ report_slice "global route"
 # Run 20 lost 36 ps of setup from global to detailed routing (-10.2 to
 # -46.1 ps at SS), so repair on routes aims above zero.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement

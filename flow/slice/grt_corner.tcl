@@ -38,7 +38,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 global_route -start_incremental
 if {$corner eq "SS"} {
-  repair_design
+  repair_design -slew_margin $route_slew_margin
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $route_setup_margin
 }
 unset_dont_use $hold_cells
