@@ -97,6 +97,10 @@ proc hang_stray_clock_sinks {max_distance} {
   }
   puts "clock tree: $moved stray register clock pins moved to leaf nets"
 }
+# A register clock pin farther than this from its driver on an inner net of
+# the tree is moved (um). Set here rather than in settings.tcl, which every
+# stage from the floorplan hashes.
+set stray_clock_distance 40
 hang_stray_clock_sinks $stray_clock_distance
 
 # =============================================================================

@@ -33,6 +33,11 @@ report_slice "global route"
 # Run 20 lost 36 ps of setup from global to detailed routing (-10.2 to
 # -46.1 ps at SS), so repair on routes aims above zero.
 global_route -start_incremental
+# Slew margin of repair on global routes (%): run 22 repaired to the SDC's
+# 300 ps there, and 178 pins read up to 338.6 ps at SS once routed. Set
+# here rather than in settings.tcl, which every stage from the floorplan
+# hashes.
+set route_slew_margin 15
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal

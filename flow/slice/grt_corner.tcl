@@ -38,6 +38,11 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 global_route -start_incremental
 if {$corner eq "SS"} {
+  # Slew margin of repair on global routes (%): run 22 repaired to the SDC's
+  # 300 ps there, and 178 pins read up to 338.6 ps at SS once routed. Set
+  # here rather than in settings.tcl, which every stage from the floorplan
+  # hashes.
+  set route_slew_margin 15
   repair_design -slew_margin $route_slew_margin
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin $route_setup_margin
 }

@@ -73,14 +73,8 @@ set cts_root_buffer        BUFx12_ASAP7_75t_L
 set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size       12
 set cts_cluster_diameter   20
-# A register clock pin farther than this from its driver on an inner net of
-# the tree is moved to a leaf (um)
-set stray_clock_distance   40
 set hold_margin            10
 set route_setup_margin     20
-# Slew margin of repair on global routes (%): run 22 repaired to the SDC's
-# 300 ps there, and 178 pins read up to 338.6 ps at SS once routed
-set route_slew_margin      15
 
 # Repair on the extracted routes
 set eco_setup_margin       10
