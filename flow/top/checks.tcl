@@ -60,9 +60,14 @@ proc check_top_constraints {asynchronous_inputs} {
     }
     set errors {}
     set unstitched 0
+    set asynchronous 0
     foreach endpoint [check_setup_names -unconstrained_endpoints] {
         if {[unstitched_scan_output $endpoint]} {
             incr unstitched
+        } elseif {[reached_from_only $endpoint $asynchronous_inputs]} {
+            # A clock gate's test enable that only scan_en reaches is timed
+            # by the set_max_delay of that input, which has no clock
+            incr asynchronous
         } else {
             lappend errors "unconstrained endpoint $endpoint"
         }
@@ -78,7 +83,29 @@ proc check_top_constraints {asynchronous_inputs} {
     if {$unstitched} {
         puts "note: $unstitched scan outputs come from unstitched slice chains and are not timed"
     }
+    if {$asynchronous} {
+        puts "note: $asynchronous endpoints are reached only from asynchronous inputs and timed by their set_max_delay"
+    }
     puts "check: constraints clean"
+}
+
+# True when every startpoint in the fan-in of an endpoint is one of the named
+# input ports
+proc reached_from_only {endpoint ports} {
+    set pins [get_pins -quiet $endpoint]
+    if {![llength $pins]} {
+        return 0
+    }
+    set starts [get_fanin -to $pins -startpoints_only -flat]
+    if {![llength $starts]} {
+        return 0
+    }
+    foreach start $starts {
+        if {[get_full_name $start] ni $ports} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # -----------------------------------------------------------------------------
