@@ -212,7 +212,11 @@ report_tns -digits 1
 
 # Repair keeps the 25 ps of setup slack that closure holds for the kit update
 repair_timing -setup -setup_margin 25 -max_utilization 70
-detailed_placement
+
+# Buffers that repair puts over the notch or a slice, where there are no
+# rows, need a longer reach than the default: one was left unplaced in the
+# first placement with scan_en as an asynchronous input
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
