@@ -95,8 +95,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set estimate_iterations  3
 set grt_iterations       20
 
-# Detailed routing rounds; the slice's router stalled from its 13th on
-set route_iterations     20
+# Detailed routing rounds; the slice's router stalled from its 13th on, and
+# the top must leave time for its sign-off run
+set route_iterations     12
 
 # =============================================================================
 # Antennas and filler
