@@ -50,7 +50,9 @@ other input is 0. The pattern of each chain is random (xorshift32, set by
 ``+seed``) and as long as the longest chain plus 32 bits. All chains shift
 at once for twice the longest chain plus 32 cycles, so the whole pattern
 comes back out of the longest chain. ``scan_in`` changes at the falling edge,
-and ``scan_out`` is sampled 1 ns before the rising edge.
+and ``scan_out`` is sampled 1 ns before the rising edge. A chain whose pattern
+holds only one value fails, because such a pattern shows the parity of a
+chain but not its length.
 
 Each ``scan_out`` bit must equal the input of its chain from exactly the
 traced length earlier, inverted when the parity is odd. A chain passes with
@@ -186,59 +188,128 @@ Each folder holds the log of every step (``trace.log``, ``build.log``,
 ``compile.log``, ``sim.log``) and, for the shift, the chain table
 ``chains.txt``.
 
+Verilog keeps nets and instances in one name space, and Icarus and Verilator
+reject a netlist in which an instance has the name of a net. The clock tree
+stage of the top names its pad and tap buffers after their output nets, so
+OpenROAD writes such pairs (315 in top run 22). Both scripts therefore copy
+a netlist that holds them into the target folder as ``wcb_slice.v`` or
+``wcb_top.v``, with ``_cell`` added to each such instance name, and read the
+copy. The run prints the number of renamed instances.
+
 5 Runs
 ======
 
-The final netlists did not exist yet when these scripts were written. The
-runs below used the slice netlist written by the scan stage after placement
-(27,434 cells with 7,372 scan flops), a slice netlist written from a trial
-clock tree database of that design (28,399 cells), and the netlists of both
-levels after synthesis.
+The first runs used the slice netlist written by the scan stage after
+placement (27,434 cells with 7,372 scan flops), a slice netlist written from a
+trial clock tree database of that design (28,399 cells), and the netlists of
+both levels after synthesis. The routed slice netlist of slice run 22 and the
+first top netlist with stitched chains came later. The top netlist was written
+with ``write_verilog`` from the clock tree database of top run 22, as the
+final stage writes it, and was simulated with slice run 22's routed netlist.
+The results are listed below.
 
-==================================  ======================  ==========================================  ======
-Netlist                             Target                  Result                                      Time
-==================================  ======================  ==========================================  ======
-Slice after scan stitching          ``scan-shift-slice``    4 chains of 1,843 flops, parity 1, and      65 s
-                                                            1,875 bits compared on each, pass
-Slice after scan stitching          ``four-state-slice``    17 writes, 12 lines, pass                   18 s
-Slice with a trial clock tree       ``scan-shift-slice``    as after scan stitching, pass               64 s
-Slice with a trial clock tree       ``four-state-slice``    17 writes, 12 lines, pass                   21 s
-Slice after synthesis               ``four-state-slice``    17 writes, 12 lines, pass                   9 s
-Top and slice after synthesis       ``four-state-top``      17 writes, 12 lines, 9 reads, ``in_ready``  81 s
-                                                            at 1 five edges after the release, pass
-==================================  ======================  ==========================================  ======
++------------------------------------+----------------------+------------------------------------------+--------+
+| Netlist                            | Target               | Result                                   | Time   |
++====================================+======================+==========================================+========+
+| Slice after scan stitching         | ``scan-shift-slice`` | 4 chains of 1,843 flops, parity 1, and   | 65 s   |
+|                                    |                      | 1,875 bits compared on each, pass        |        |
++------------------------------------+----------------------+------------------------------------------+--------+
+| Slice after scan stitching         | ``four-state-slice`` | 17 writes, 12 lines, pass                | 18 s   |
++------------------------------------+----------------------+------------------------------------------+--------+
+| Slice with a trial clock tree      | ``scan-shift-slice`` | as after scan stitching, pass            | 64 s   |
++------------------------------------+----------------------+------------------------------------------+--------+
+| Slice with a trial clock tree      | ``four-state-slice`` | 17 writes, 12 lines, pass                | 21 s   |
++------------------------------------+----------------------+------------------------------------------+--------+
+| Slice after synthesis              | ``four-state-slice`` | 17 writes, 12 lines, pass                | 9 s    |
++------------------------------------+----------------------+------------------------------------------+--------+
+| Top and slice after synthesis      | ``four-state-top``   | 17 writes, 12 lines, 9 reads,            | 81 s   |
+|                                    |                      | ``in_ready`` at 1 five edges after the   |        |
+|                                    |                      | release, pass                            |        |
++------------------------------------+----------------------+------------------------------------------+--------+
+| Slice run 22, routed               | ``scan-shift-slice`` | 4 chains of 1,848 flops, parity 0, and   | 87 s   |
+|                                    |                      | 1,880 bits compared on each, pass        |        |
++------------------------------------+----------------------+------------------------------------------+--------+
+| Top run 22 after its clock tree,   | ``scan-shift-top``   | 32 core chains of 2,017 or 2,018 flops   | 452 s  |
+| with slice run 22's routed netlist |                      | and the fabric chain of 146, 2,050 to    |        |
+|                                    |                      | 3,922 bits compared on each, pass        |        |
++------------------------------------+----------------------+------------------------------------------+--------+
+| Top run 22 after its clock tree,   | ``four-state-top``   | 17 writes, 12 lines, 9 reads,            | 234 s  |
+| with slice run 22's routed netlist |                      | ``in_ready`` at 1 six edges after the    |        |
+|                                    |                      | release, pass                            |        |
++------------------------------------+----------------------+------------------------------------------+--------+
 
-``scan-shift-top`` has not been run on a top with stitched chains, because
-none existed. At the top level the tracer and the shift were run only on a
-hand-made netlist with eight copies of an 18-flop slice and 39 flops of its
-own. The Verilator build of the shift harness with the synthesized top and
-eight stitched slices took 439 s on 3 threads, and shifting 4,432 cycles took
-1.2 s.
+The two earlier ``scan-shift-slice`` runs drove zeros into every chain,
+because Verilator 5.046 dropped the writes into the pattern array that the
+harness then used. They show the parity of each chain but not its length.
+Their traces are not affected, and the array has since been changed
+(section 1.2).
+
+The top netlist of run 22 contains the eight ``wcb_slice`` instances as
+modules and 50,225 cells of its own, among them 10,243 tap cells, 5,563
+scan flops, 82 clock gates and the buffers of the clock tree. Each core chain
+passes through exactly one slice chain of 1,848 flops, and no chain holds an
+inverter or a lockup latch, so the parity of a chain is 1 when its length is
+odd. The 10 flops of the two reset synchronizers are the only flops without
+scan. Verilator built the shift harness in 428 s on 3 threads with a peak of
+2.8 GB, and the 4,068 shift cycles ran in 1 s. Icarus compiled the four-state
+run in 80 s and ran it in 150 s with a peak of 5.4 GB. ``in_ready`` rose six
+edges after the core release, as on the RTL (Verification, section 5). The
+synthesized top of the earlier row rose one edge sooner.
+
+The routed top will also contain filler and decap cells. To see their cost,
+``filler_placement`` with the route stage's fillers was run on a copy of the
+same database, with the RVT fillers added because 80 clock gates of the top
+are RVT, and it placed 122,626 cells. On that netlist the shift passed in
+496 s (build 464 s on 2 threads) and the four-state run passed in 274 s with
+a peak of 5.6 GB, both with the results above.
 
 6 Bad inputs
 ============
 
 Each check was seen to fail on a copy of a netlist with one fault put in by
-hand, as listed below.
+hand, as listed below. The top faults were put into the netlist of top run 22
+after its clock tree, which has the renamed buffers of section 4.
 
-=============================================  ======================  ==========================================
-Fault                                          Target                  Result
-=============================================  ======================  ==========================================
-SI nets of flops 100 and 200 of slice chain    ``scan-shift-slice``    The trace finds 100 scan flops on no
-0 swapped                                                              chain (a closed loop) and fails.
-SI of flop 500 of slice chain 1 left           ``scan-shift-slice``    The trace finds chain 1 stopped, 1,343
-unconnected                                                            flops on no chain and ``scan_out[1]``
-                                                                       unreached, and writes no chain table.
-SE of flop 700 of slice chain 2 tied to 0      ``scan-shift-slice``    The trace fails on the SE pin, and the
-                                                                       shift finds 937 of 1,875 bits wrong on
-                                                                       ``scan_out[2]``.
-SE of the clock gate of one chain tied to 0    ``scan-shift-slice``    The trace fails on the SE pin, and the
-(hand-made slice)                                                      shift fails on that chain.
-``scan_in[5]`` and ``scan_in[32]`` swapped     ``scan-shift-top``      The trace fails on both port pairs and
-(hand-made top)                                                        both clocks.
-Reset input of the gate that resets            ``four-state-slice``    ``wr_ready`` is unknown from the first
-``wr_ready`` cut (slice after synthesis)                               checked edge, and no write is accepted.
-``core_rst_n`` of ``gen_slice[3].u_slice``     ``four-state-top``      ``rel_valid`` is unknown from the first
-cut (top after synthesis)                                              checked edge, and 6 of 17 writes are
-                                                                       accepted.
-=============================================  ======================  ==========================================
++----------------------------------------------+----------------------+-------------------------------------------+
+| Fault                                        | Target               | Result                                    |
++==============================================+======================+===========================================+
+| SI nets of flops 100 and 200 of slice chain  | ``scan-shift-slice`` | The trace finds 100 scan flops on no      |
+| 0 swapped                                    |                      | chain (a closed loop) and fails.          |
++----------------------------------------------+----------------------+-------------------------------------------+
+| SI of flop 500 of slice chain 1 left         | ``scan-shift-slice`` | The trace finds chain 1 stopped, 1,343    |
+| unconnected                                  |                      | flops on no chain and ``scan_out[1]``     |
+|                                              |                      | unreached, and writes no chain table.     |
++----------------------------------------------+----------------------+-------------------------------------------+
+| SE of flop 700 of slice chain 2 tied to 0    | ``scan-shift-slice`` | The trace fails on the SE pin, and the    |
+|                                              |                      | shift finds 937 of 1,875 bits wrong on    |
+|                                              |                      | ``scan_out[2]``.                          |
++----------------------------------------------+----------------------+-------------------------------------------+
+| SE of the clock gate of one chain tied to 0  | ``scan-shift-slice`` | The trace fails on the SE pin, and the    |
+| (hand-made slice)                            |                      | shift fails on that chain.                |
++----------------------------------------------+----------------------+-------------------------------------------+
+| ``scan_in[5]`` and ``scan_in[32]`` swapped   | ``scan-shift-top``   | The trace fails on both port pairs and    |
+| (hand-made top)                              |                      | both clocks.                              |
++----------------------------------------------+----------------------+-------------------------------------------+
+| SI nets of flops 50 and 100 of top chain 32  | ``scan-shift-top``   | The trace finds 50 scan flops on no chain |
+| swapped                                      |                      | (a closed loop) and fails. The shift      |
+|                                              |                      | passes on the 96 flops left in chain 32.  |
++----------------------------------------------+----------------------+-------------------------------------------+
+| SE of flop 70 of top chain 32                | ``scan-shift-top``   | The trace fails on the SE pin, and the    |
+| (``u_regs.stream_enable[4]``) tied to 0      |                      | shift finds 1,897 of 3,922 bits wrong on  |
+|                                              |                      | ``scan_out[32]``.                         |
++----------------------------------------------+----------------------+-------------------------------------------+
+| Reset input of the gate that resets          | ``four-state-slice`` | ``wr_ready`` is unknown from the first    |
+| ``wr_ready`` cut (slice after synthesis)     |                      | checked edge, and no write is accepted.   |
++----------------------------------------------+----------------------+-------------------------------------------+
+| ``core_rst_n`` of ``gen_slice[3].u_slice``   | ``four-state-top``   | ``rel_valid`` is unknown from the first   |
+| cut (top after synthesis)                    |                      | checked edge, and 6 of 17 writes are      |
+|                                              |                      | accepted.                                 |
++----------------------------------------------+----------------------+-------------------------------------------+
+| ``core_rst_n`` of ``gen_slice[3].u_slice``   | ``four-state-top``   | ``rel_valid`` is unknown from the first   |
+| cut (top run 22 after its clock tree)        |                      | checked edge, 6 of 17 writes are          |
+|                                              |                      | accepted, and no line leaves.             |
++----------------------------------------------+----------------------+-------------------------------------------+
+
+The shift of the slice SE fault was repeated with the changed pattern array
+and again found 937 of 1,875 bits wrong. The other slice and hand-made shifts
+were run with the zero pattern, and their traces decide them.

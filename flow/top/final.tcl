@@ -18,6 +18,19 @@ set_propagated_clock [all_clocks]
 # =============================================================================
 # Extraction drops the router's patches from the database, so the database
 # and the DEF are written first, as in the slice flow, whose run 20 lost them.
+# The clock stage names each trunk, tap and pad buffer after the net it
+# drives, which Verilog forbids within one module (315 pairs in run 22)
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename "${name}_cell"
+        incr renamed
+    }
+}
+puts "final: $renamed instances renamed apart from their nets"
+
 write_db      $build/final.odb
 write_verilog $build/final.v
 write_def     $build/final.def

@@ -27,11 +27,11 @@ write_db $build/route_unfilled.odb
 # =============================================================================
 # Filler cells
 # =============================================================================
-# Every implant in the rows needs fillers of its own flavor (DPL-0050), and
-# repair may put SLVT cells beside the LVT ones
+# Every implant in the rows needs fillers of its own flavor (DPL-0050): the
+# rows hold LVT cells, SLVT cells from repair and the RVT clock gates
 set fillers {}
 foreach cell $filler_cells {
-    foreach flavor {L SL} {
+    foreach flavor {L SL R} {
         lappend fillers [regsub {_L$} $cell "_$flavor"]
     }
 }

@@ -12,6 +12,9 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "scan_shift"))
+
+from netlist import rename_shared_names
 
 
 def run(command, log_path, timeout):
@@ -85,11 +88,27 @@ def main():
     print(f"simulator: {compiler}, {version.splitlines()[0]}")
 
     os.makedirs(options.out, exist_ok=True)
-    for name in ("compile.log", "sim.log", "sim.vvp"):
+    for name in ("compile.log", "sim.log", "sim.vvp", "wcb_slice.v", "wcb_top.v"):
         path = os.path.join(options.out, name)
         if os.path.exists(path):
             os.remove(path)
     started = time.time()
+
+    # -------------------------------------------------------------------------
+    # Instance names
+    # -------------------------------------------------------------------------
+    for index, module in enumerate(["wcb_slice", "wcb_top"][:len(netlists)]):
+        copy = os.path.join(options.out, f"{module}.v")
+        try:
+            renamed = rename_shared_names(netlists[index], copy)
+        except OSError as failure:
+            print(f"error: {failure}")
+            print("FOUR STATE CHECK FAIL")
+            return 1
+        if renamed:
+            print(f"{netlists[index]}: {len(renamed)} instances share a name with a net, "
+                  f"renamed in {copy} (first {renamed[0][0]} to {renamed[0][1]})")
+            netlists[index] = copy
 
     # -------------------------------------------------------------------------
     # Compile

@@ -330,6 +330,65 @@ def read_netlist(path):
 
 
 # -----------------------------------------------------------------------------
+# Instances named like a net
+# -----------------------------------------------------------------------------
+MODULE_TEXT = re.compile(r"^\s*module\b.*?^\s*endmodule\b", re.S | re.M)
+NET_DECLARATION = re.compile(r"^\s*(?:input|output|inout|wire|tri)\b([^;]*);", re.M)
+INSTANCE_HEAD = re.compile(r"^(\s*)(\\\S+|[A-Za-z_][\w$]*)(\s+)(\\\S+\s|[A-Za-z_][\w$]*)(\s*\()", re.M)
+NOT_CELLS = {"module", "input", "output", "inout", "wire", "tri", "reg", "assign", "supply0", "supply1"}
+
+
+def plain(name):
+    return name.strip().lstrip("\\")
+
+
+# A clock buffer that a flow script makes through odb can carry the name of
+# its output net, and OpenROAD writes both. Verilog keeps nets and instances
+# in one scope, so Icarus and Verilator reject the netlist. The instance is
+# renamed in a copy, because the net appears on every pin it reaches.
+def rename_shared_names(source, target):
+    with open(source) as handle:
+        text = handle.read()
+    renamed = []
+
+    def fix_module(match):
+        body = match.group()
+        nets = set()
+        for declaration in NET_DECLARATION.finditer(body):
+            for item in re.sub(r"\[[^\]]*\]", " ", declaration.group(1)).split(","):
+                words = item.split("=")[0].split()
+                if words:
+                    nets.add(plain(words[-1]))
+        heads = [head for head in INSTANCE_HEAD.finditer(body) if head.group(2).strip() not in NOT_CELLS]
+        instances = {plain(head.group(4)) for head in heads}
+        shared = nets & instances
+        if not shared:
+            return body
+        taken = nets | instances
+
+        def fix_head(head):
+            name = plain(head.group(4))
+            if head.group(2).strip() in NOT_CELLS or name not in shared:
+                return head.group()
+            new_name = f"{name}_cell"
+            while new_name in taken:
+                new_name += "_"
+            taken.add(new_name)
+            renamed.append((name, new_name))
+            escaped = head.group(4).startswith("\\")
+            written = f"\\{new_name} " if escaped else new_name
+            return head.group(1) + head.group(2) + head.group(3) + written + head.group(5)
+
+        return INSTANCE_HEAD.sub(fix_head, body)
+
+    fixed = MODULE_TEXT.sub(fix_module, text)
+    if renamed:
+        with open(target, "w") as handle:
+            handle.write(fixed)
+    return renamed
+
+
+# -----------------------------------------------------------------------------
 # Cell pin directions from the simulation models
 # -----------------------------------------------------------------------------
 MODEL_MODULE = re.compile(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", re.S)

@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+from netlist import rename_shared_names
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -67,12 +69,28 @@ def main():
 
     os.makedirs(options.out, exist_ok=True)
     table = os.path.join(options.out, "chains.txt")
-    for name in ("chains.txt", "trace.log", "build.log", "sim.log"):
+    for name in ("chains.txt", "trace.log", "build.log", "sim.log", "wcb_slice.v", "wcb_top.v"):
         path = os.path.join(options.out, name)
         if os.path.exists(path):
             os.remove(path)
     top = "wcb_top" if options.level == "top" else "wcb_slice"
     started = time.time()
+
+    # -------------------------------------------------------------------------
+    # Instance names
+    # -------------------------------------------------------------------------
+    for index, module in enumerate(["wcb_slice", "wcb_top"][:len(netlists)]):
+        copy = os.path.join(options.out, f"{module}.v")
+        try:
+            renamed = rename_shared_names(netlists[index], copy)
+        except OSError as failure:
+            print(f"error: {failure}")
+            print("SCAN SHIFT CHECK FAIL")
+            return 1
+        if renamed:
+            print(f"{netlists[index]}: {len(renamed)} instances share a name with a net, "
+                  f"renamed in {copy} (first {renamed[0][0]} to {renamed[0][1]})")
+            netlists[index] = copy
 
     # -------------------------------------------------------------------------
     # Structural trace

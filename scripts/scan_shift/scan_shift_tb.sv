@@ -165,7 +165,11 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Shift and compare
   // ---------------------------------------------------------------------------
-  bit history [CHAINS][];
+  // One packed word per cycle. Verilator 5.046 drops writes into an unpacked
+  // array of dynamic arrays, which left every pattern at 0, so the patterns
+  // are also counted and a pattern of one value fails.
+  bit [CHAINS-1:0] history [];
+  int ones [CHAINS];
   int compared [CHAINS];
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
@@ -194,23 +198,23 @@ module scan_shift_tb;
       if (length[chain] > cycles)
         cycles = length[chain];
     cycles = 2 * cycles + MARGIN;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      history[chain] = new[cycles];
+    history = new[cycles];
+    for (int chain = 0; chain < CHAINS; chain++)
       first_mismatch[chain] = -1;
-    end
     $display("shifting %0d cycles into %0d chains, seed %0d", cycles, CHAINS, seed);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clock);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        history[chain][cycle] = next_bit();
-        scan_in[chain] = history[chain][cycle];
+        history[cycle][chain] = next_bit();
+        scan_in[chain] = history[cycle][chain];
+        ones[chain] += history[cycle][chain];
       end
 
       #(SAMPLE_AT);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain]) begin
-          expected = history[source[chain]][cycle - length[chain]] ^ parity[chain][0];
+          expected = history[cycle - length[chain]][source[chain]] ^ parity[chain][0];
           compared[chain]++;
           if (scan_out[chain] !== expected) begin
             mismatches[chain]++;
@@ -226,7 +230,10 @@ module scan_shift_tb;
       $display("scan_out[%0d] from scan_in[%0d]: length %0d, parity %0d, %0d bits compared, %0d mismatches%s",
                chain, source[chain], length[chain], parity[chain], compared[chain], mismatches[chain],
                first_mismatch[chain] < 0 ? "" : $sformatf(" (first at cycle %0d)", first_mismatch[chain]));
-      if (mismatches[chain] != 0 || compared[chain] < length[chain] + MARGIN)
+      if (ones[chain] == 0 || ones[chain] == cycles) begin
+        $display("error: the pattern into scan_in[%0d] holds one value", chain);
+        failed++;
+      end else if (mismatches[chain] != 0 || compared[chain] < length[chain] + MARGIN)
         failed++;
     end
     $display("%0d of %0d chains failed", failed, CHAINS);
