@@ -158,8 +158,11 @@ right. The whole ``signoff`` run of run 22 gave:
 The slack check passes at SS and FF in both modes, where run 20 missed setup
 by 46.1 ps and hold by 14.8 ps. DRC passes. The SDC's 300 ps transition
 limit is what sign-off now applies, and 178 routed pins exceed it. The
-scan shift through the four chains and the four-state simulation of the
-project's own checks passed on run 22's final netlist.
+four-state simulation of the project's own checks passed on run 22's final
+netlist. The scan shift passed too, but its harness then fed every chain
+zeros (Verilator dropped the writes into its pattern array), so it checked
+parity and not length. With the harness fixed, the shift passed again on the
+same netlist: four chains of 1,848 flops, 1,880 bits each, no mismatch.
 
 6 Not checked
 =============
