@@ -15,10 +15,10 @@ set_propagated_clock [all_clocks]
 # =============================================================================
 # Global route
 # =============================================================================
-# The router takes about three minutes a rip-up round here, on one thread.
-# Twenty rounds left 475 overflow on the placement of run 21, most of it
-# over slice 4 and in the gather channel, and the detailed router is left
-# to clear what remains. The report lists it for the stage's record.
+# The router takes three to eight minutes a rip-up round here, on one
+# thread. Twenty rounds left 475 overflow on the placement of run 21 and
+# 1,099 on the tree of run 22, and the detailed router is left to clear
+# what remains.
 global_route -congestion_iterations $grt_iterations -allow_congestion \
     -congestion_report_file $build/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -28,13 +28,15 @@ report_top "global route"
 # =============================================================================
 # Repair on routes
 # =============================================================================
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold
-detailed_placement -max_displacement $legalize_reach
-global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
+if {$repair_on_routes} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_hold
+    detailed_placement -max_displacement $legalize_reach
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
 
 # =============================================================================
 # Antennas

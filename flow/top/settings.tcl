@@ -93,7 +93,13 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Rip-up rounds of the global routes that only estimate parasitics, and of
 # the global route that the detailed router follows
 set estimate_iterations  3
-set grt_iterations       20
+set grt_iterations       10
+
+# On the routes of run 22's tree the core skew across the hierarchy read
+# 363 ps against 101 ps on the clock stage's estimate, and setup -561 ps.
+# Repair against that tree is wasted until the tree is balanced on route
+# parasitics, so the first routed pass leaves it out.
+set repair_on_routes     0
 
 # Detailed routing rounds; the slice's router stalled from its 13th on, and
 # the top must leave time for its sign-off run
