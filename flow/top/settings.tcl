@@ -101,9 +101,10 @@ set grt_iterations       10
 # parasitics, so the first routed pass leaves it out.
 set repair_on_routes     0
 
-# Detailed routing rounds; the slice's router stalled from its 13th on, and
-# the top must leave time for its sign-off run
-set route_iterations     12
+# Detailed routing rounds. The slice's router stalled from its 13th on, and
+# its early rounds took 15 minutes each on 8 threads, so the top's first
+# routed pass stops after six to leave time for its sign-off run.
+set route_iterations     6
 
 # =============================================================================
 # Antennas and filler
