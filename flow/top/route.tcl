@@ -13,9 +13,8 @@ source flow/top/views.tcl
 # =============================================================================
 # The router stops after route_iterations rounds, as in the slice flow, and
 # what is left goes to sign-off's DRC with the database
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 \
-    -top_routing_layer [lindex $signal_layers end] \
-    -droute_end_iter $route_iterations -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing, listed in $build/route_drc.rpt"
