@@ -100,6 +100,41 @@ foreach round {1 2 3 4 5 6} {
 }
 puts "eco: $swapped cells to SLVT"
 
+# =============================================================================
+# Slew
+# =============================================================================
+# Repair on global routes keeps a slew margin, but a driver can still end
+# over the SDC's limit on its routed net (run 23: one INVx1 with 15 loads at
+# 306 ps). Its LVT drivers go to SLVT under the same hold guard.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set slew_swaps 0
+foreach pin [slew_violators] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst eq "" || $inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [slvt_master $inst]
+    if {$master ne "" && [get_property $driver slack_min] >= $eco_hold_margin} {
+      $inst swapMaster $master
+      incr slew_swaps
+    }
+  }
+}
+puts "eco: $slew_swaps drivers of slew violations to SLVT, [llength [slew_violators]] pins over the limit after"
+
 report_slice "routed, after swaps"
 
 write_db $build/eco.odb
