@@ -47,6 +47,10 @@ Run  Record                   ENTRIES  Queue    Stage  Parasitics  WNS     TNS  
 22   slice_run21              33       4        grt    G           0.0     0         +7.0    0         --     7,664  28,475
 22   slice_run21              33       4        route  X           -57.6   -1,066    --      0         77     --     28,475
 22   slice_run21              33       4        final  X           -7.0    -32       +6.4    0         77     7,664  28,475
+23   slice_run23              33       4        cts    P           -51.5   -157      -36.3   --        --     7,396  25,869
+23   slice_run23              33       4        grt    G           +20.1   0         +4.3    0         --     7,655  28,366
+23   slice_run23              33       4        route  X           -46.4   -519      --      0         232    --     28,366
+23   slice_run23              33       4        final  X           -6.6    -9        +3.5    0         232    7,655  28,366
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -82,6 +86,12 @@ alone (hold at FF), and its route was stopped after ten iterations, with
 partial placement blockage, under its own build folder. Its route row gives
 the extracted timing before the swap ECO, and its final row the figures
 after it, with hold over SS and FF.
+
+Run 23 took run 22's scan database through the clock stage with the move
+of stray register clock pins and through repair on global routes with a
+15% slew margin (``runs/slice_run23.rst``). Its grt row gives setup at SS
+alone and hold at FF alone. Run 23e is its ECO stage again with the slew
+swaps, whose final figures equal run 23's row.
 
 2 Top
 =====
@@ -123,6 +133,12 @@ Run  Record                Stage   Parasitics  WNS     TNS       Hold    Overflo
 21   top_gather_column     scan    P           -128.8  -17726    -43.3   --        --   --       36,317
 21   top_gather_column     cts     G           -456.3  -68516    -139.5  yes       --   116,340  41,549
 22   top_clock_tree        cts     G           -739.3  -107,499  -46.3   yes       --   116,202  39,974
+23   top_first_route       grt     G           -1494.0 --        -190.3  1,099     --   116,202  39,974
+23b  top_first_route       grt     G           -1494.2 -1872243  -202.9  1,880     --   116,202  39,974
+24   top_first_route       place   P           -13.1   -17       +8.5    --        --   115,160  35,820
+24   top_first_route       scan    P           -1309.7 -1124989  -18.5   --        --   --       36,344
+24   top_first_route       cts     G           -269.2  -122131   -26.3   yes       --   116,186  39,759
+24   top_first_route       grt     G           -270.5  -157691   -90.6   2,574     --   116,186  39,759
 ===  ====================  ======  ==========  ======  ========  ======  ========  ===  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -170,3 +186,12 @@ nearly all of the TNS come from the ``scan_en`` bound into the fabric
 domain, and the core domain ended at -36.3 ps. The core skew across the
 hierarchy was 53.2 ps at SS and 59.2 ps at FF before repair. The global
 route stage that followed was stopped by hand in its ninth round.
+
+Runs 23 and 24 used the functional constraints with ``scan_en`` as an
+asynchronous input bounded to one core period, whose miss gives their WNS
+(``runs/top_first_route.rst``). Run 23 routed run 22's clock tree database
+globally with 20 rip-up rounds and stopped in repair on the routes, and
+run 23b with ten rounds and no repair, then went on to detailed routing.
+Run 24 is the flow from synthesis in ``build/wcb_top``, stopped after its
+global route, whose row gives the stage's report on the routes of ten
+rounds. The grt rows give hold at FF with propagated clocks.

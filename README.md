@@ -11,32 +11,39 @@ notched 2:1 outline.
 
 ![Routed slice](runs/wcb_slice_route.png)
 
-The routed slice (run 20): eight data SRAMs
-along the bus edge with their pin channels, the two mask copies at the far
-edge behind data SRAMs 0 and 7, flops in dark blue and logic in light blue.
-The 55 violations left by detailed routing lie in the dense area left of
-mask copy B.
+The routed slice (run 23e): eight data SRAMs along the bus edge with their
+pin channels, the two mask copies at the far edge behind data SRAMs 0 and
+7, flops in dark blue and logic in light blue. The 232 violations left by
+detailed routing lie in the dense area of the age and dependency logic, at
+x 70 to 100 um and y 70 to 90 um.
+
+![Top after its clock tree](runs/wcb_top_place.png)
+
+The top of run 24 after its clock tree: the eight slices, the notch at the
+lower left, the hub between the slice rows and the release strip along the
+upper edge.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol
-models and both levels through placement are in place. The slice's best
-routed database is run 22's, from the flow of commit dc00a39: its `signoff`
-slack passes at SS and FF in both modes, and its misses are the router's 77
-violations (23 LVS shorts) among the age and dependency logic, 178 routed
-pins over the 300 ps transition limit and one clock pin over the clock slew
-limit at TT. DRC, power, IR drop, equivalence, crossings, the testbench on
-the netlist, coverage and mutants passed (`signoff/pending`,
-`runs/slice_run21.rst`). The changes behind it were repair on global routes
-one corner at a time, input buffers, stronger SRAM clock gates, the
-transition limit, a final stage that writes the database before extraction,
-which had dropped the router's patches and failed DRC, and an ECO of
-threshold-voltage swaps on the routed database. The top routes globally to
-475 overflow with the gather written by slice column, and its clock tree,
-built from its own trunks, holds the core skew across the hierarchy to about
-100 ps. Its global route stage has not been run to the end, so it has no
-routed database, no GDS and no whole `signoff` run
-(`runs/top_gather_column.rst`, `runs/top_clock_tree.rst`).
+models and both levels through placement are in place. The slice flow of
+commit 65fa603 (run 23e) passes `signoff` slack at SS and FF in both modes,
+and now also its clock and electrical checks: a register that the tree
+builder left 92 um from its driver is moved to a leaf, repair on global
+routes keeps a 15% slew margin, and the ECO moves the driver of any routed
+slew violation to SLVT. DRC, power, IR drop, equivalence, crossings, the
+testbench on the netlist, coverage and mutants pass too. Its misses are the
+router's 232 violations (35 LVS shorts) among the age and dependency logic,
+where run 22 left 77, and the utilization of 57% against 52%
+(`runs/slice_run23.rst`). The top's runs use slice run 22's GDS and views. The top routes
+globally in ten rip-up rounds to 1,880 to 2,574 overflow, most of it on M6
+over the slices, but its clock trees, balanced on the clock stage's
+estimate, read 182 to 363 ps of core skew across the hierarchy on the
+routes. `scan_en` is now an asynchronous input in functional mode, bounded
+to one core period, and its buffering by repair still misses that bound by
+270 ps. The first detailed route of the top was still running when this
+was written, so the top has no routed database, no GDS and no whole
+`signoff` run (`runs/top_first_route.rst`).
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
@@ -57,22 +64,22 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Data-then-flag throughput | recorded | 676.2 writes per 1,000 cycles | testbench `+test=flagged`, commit 110e42e |
 | Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=strong`, commit 110e42e |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passed; 30 of 30 mutants, 20 of 20 in control logic | `signoff --only mutants`, commit 2b498cb |
-| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice run 22, `signoff` (gatesim), commit dc00a39 |
+| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice run 23e, `signoff` (gatesim), commit 65fa603 |
 | Slice size | about 24,000 cells and 10 macros | 24,681 placed cells with 641 input buffers, 10 macros (ENTRIES = 33); 28,475 after the tree and repair on global routes | slice run 22, commit dc00a39 |
-| Slice utilization | 52% | 54% placed (flow report); 57.1% in the final database (own check, missed) | slice run 22 |
+| Slice utilization | 52% | 54% placed (flow report); 57.05% in the final database (own check, missed) | slice runs 22 and 23e |
 | Slice setup at placement | within about 5% of the period (-59 ps) | 0.0 ps on global-route parasitics | slice runs 20 and 22 |
-| SLVT share, slice | at most 28% of cells | 1.2% (344 of 28,475 cells) after the swap ECO (own check) | slice run 22 |
-| Slice after the clock tree | no negative slack | -51.5 ps setup, -36.3 ps hold before repair (placement estimate); 0.0 ps setup after repair on global-route parasitics, hold +17.6 ps at SS alone and +7.0 ps at FF alone, no overflow | slice run 22, `runs/slice_run21.rst` |
-| Slice routing | no DRC error | run 22: 77 detailed-route violations after 16 iterations, within x 70 to 100 um, y 70 to 90 um (run 20: 55); LVS 23 shorts from them | slice run 22, `runs/slice_run21.rst` |
-| Slice timing, routed | no negative slack | run 22: -57.6 ps setup at SS on extracted routes, -7.0 ps after the swap ECO (294 cells to SLVT), +6.4 ps hold, in the flow's report; `signoff` slack passed at SS and FF in both modes | slice run 22, `runs/slice_run21.rst` |
-| Top's own size | about 18,000 cells | 26,645 synthesized, 35,794 placed (10,886 repair buffers), 41,549 after the clock tree and its repair (see `signoff/pending`) | top run 21, `runs/top_gather_column.rst` |
-| Top setup at placement | within about 5% of the period (-59 ps) | +25.9 ps (-40.5 ps on global-route parasitics with overflow) | top run 21, `runs/top_gather_column.rst` |
-| Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops, 10 synchronizer flops off scan; -128.8 ps setup (`scan_en` into the fabric domain), -43.3 ps hold with `scan_en` free | top run 21, `runs/top_gather_column.rst` |
-| Top clock tree and routing | no negative slack, no overflow | own trunks to the slices and to 20 taps: core-domain setup -36.3 ps and hold -46.3 ps at FF after repair on global-route parasitics, `scan_en` into the fabric domain -739.3 ps; global route of the placement with the gather by column: 475 overflow after 20 rip-up rounds; global route stage stopped by hand in its ninth of 50 rounds | top runs 21 and 22, `runs/top_clock_tree.rst` |
+| SLVT share, slice | at most 28% of cells | 0.5% (140 of 28,366 cells) after the swap ECO (own check) | slice run 23e |
+| Slice after the clock tree | no negative slack | -51.5 ps setup, -36.3 ps hold before repair (placement estimate); +20.1 ps setup at SS alone and +4.3 ps hold at FF alone after repair on global-route parasitics, no overflow | slice run 23, `runs/slice_run23.rst` |
+| Slice routing | no DRC error | run 23: 232 detailed-route violations after 16 iterations, within x 70 to 100 um, y 70 to 90 um (run 22: 77); LVS 35 shorts from them (run 22: 23) | slice runs 22 and 23, `runs/slice_run23.rst` |
+| Slice timing, routed | no negative slack | run 23: -46.4 ps setup at SS on extracted routes, -6.6 ps after the swap ECO (98 cells to SLVT), +3.5 ps hold, in the flow's report; `signoff` slack passed at SS and FF in both modes | slice run 23e, `runs/slice_run23.rst`, commit 65fa603 |
+| Top's own size | about 18,000 cells | 35,820 placed without taps (10,911 repair buffers), 39,759 after the clock tree and its repair (see `signoff/pending`) | top run 24, `runs/top_first_route.rst` |
+| Top setup at placement | within about 5% of the period (-59 ps) | -13.1 ps, hold +8.5 ps (ideal clocks) | top run 24, `runs/top_first_route.rst` |
+| Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift and four-state simulation passed on run 22's tree netlist with slice run 22's routed netlist (own checks) | top runs 22 and 24, `doc/netlist_simulation.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 24: core skew across the hierarchy 94.9 ps at SS after the clock stage's repair, 182.2 ps on the routes of ten rip-up rounds with 2,574 overflow; there core-domain setup -171.4 ps, `scan_en` bound -270.5 ps, hold -90.6 ps at FF. Run 22's tree on its routes: 332 to 363 ps of skew. Detailed route not finished | top runs 23 and 24, `runs/top_first_route.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top | 1.57% VDD, 1.33% VSS (estimate: TT, 227 mW assumed) | top grid analysis, `runs/top_grid.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top: not run | slice run 22, `signoff` (slack), commit dc00a39 |
-| Core skew across the hierarchy | at most 100 ps | 53.2 ps at SS and 59.2 ps at FF before repair (placement parasitics), 101.1 and 103.5 ps after repair on global-route parasitics, with the routed slice's model (estimate) | top run 22, `runs/top_clock_tree.rst` |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence and crossings passed; LVS 23 shorts and routing 77 markers from the router's violations; clock slew 77.0 ps at one clock pin at TT against 60 ps; top: not run | slice run 22, `signoff`, commit dc00a39 |
+| Core skew across the hierarchy | at most 100 ps | run 24: 45.1 ps at SS before repair (placement parasitics), 94.9 ps after repair (three-round global-route estimate), 182.2 ps on the routes of ten rounds, with the routed slice's model (estimate) | top run 24, `runs/top_first_route.rst` |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top: not run | slice run 23e, `signoff`, commit 65fa603 |
 
 ## Using the repository
 
