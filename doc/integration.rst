@@ -82,7 +82,10 @@ Every input is assumed to be driven by BUFx4_ASAP7_75t_R. The handshake
 signals in the opposite direction (``in_ready``, ``rel_ready``) take the
 budget of their interface. The resets are asynchronous inputs and have no
 budget. Inside the block their paths are bounded by one core period
-(Specification, section 9).
+(Specification, section 9). In function ``scan_en`` is treated the same
+way, since it must stay at 0 there: it has no budget, and its paths to the
+scan flops and clock gates of both domains are bounded by one core period.
+In shift it is held at 1.
 
 5 Strongly ordered writes
 =========================

@@ -683,6 +683,13 @@ ends on the first stage of a synchronizer. ``scan_en`` selects shift and opens
 the clock gates, and ``test_mode`` holds the reset synchronizers released
 during test. Both clocks run at 100 MHz in shift.
 
+At the top ``scan_en`` reaches 5,563 scan flops and the clock gates of both
+domains. Its input delay cannot count from the core clock's mean arrival,
+which lies near 800 ps at SS once the top's tree is balanced against the
+slices, since the bound into the fabric domain would then be missed before
+any wire. In function it is an asynchronous input, like the resets, bounded
+by one core period from the port with no hold check. It must be 0 there.
+
 11 Power
 ========
 
