@@ -90,16 +90,34 @@ parasitics.
 ================
 
 Run 23b routes the global route of run 22's tree, ten rounds and no repair,
-with six router rounds on eight threads. Its first round ended at 61,804
-violations after 35 minutes, against 22,717 for the slice.
+with six router rounds on eight threads. The table gives the router's count
+after each round and the round's time. The slice, on the same machine,
+started from 22,717 violations and its rounds took 15 minutes or less.
+
+=====  ==========  ============
+Round  Violations  Time (min)
+=====  ==========  ============
+0      61,804      40
+1      41,620      48
+2      40,714      30
+3      30,602      64
+4      28,139      55
+=====  ==========  ============
+
+The sixth round was still running when this record was written, so the top
+has no routed database yet. The counts fall slowly, and at this rate the
+top will not route clean in a handful of rounds. The violations were not
+yet read by type or place, since the router writes its report only at the
+end.
 
 4 Not run or not checked
 ========================
 
 Run 24 was stopped after its global route stage, because its detailed route
 on the four threads of the top's make would have ended after the session.
-Run 23b's detailed route, extraction, stream and sign-off had not ended when
-this record was written. Flat timing across the hierarchy did not run.
+Run 23b's detailed route had not ended when this record was written, so its
+extraction, stream, whole ``signoff`` run, flat timing across the hierarchy,
+IR split and netlist simulations did not run either.
 
 5 Next steps
 ============
@@ -110,4 +128,6 @@ non-default rule, so that the rip-up rounds cannot lengthen them, and the
 padding set again from those routes. The ``scan_en`` tree needs a structure
 of its own, like a clock trunk, since buffering by repair left it 270 ps
 over its bound. M6 over the slices holds most of the overflow, where the
-router halves the layer above the abstract's M5 obstruction.
+router halves the layer above the abstract's M5 obstruction. The detailed
+router's violations must be read by type and place before the next route,
+and that route should start from a global route with no overflow.
