@@ -78,7 +78,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift and four-state simulation passed on run 22's tree netlist with slice run 22's routed netlist (own checks) | top runs 22 and 24, `doc/netlist_simulation.rst` |
 | Top clock tree and routing | no negative slack, no overflow | run 24: core skew across the hierarchy 94.9 ps at SS after the clock stage's repair, 182.2 ps on the routes of ten rip-up rounds with 2,574 overflow; there core-domain setup -171.4 ps, `scan_en` bound -270.5 ps, hold -90.6 ps at FF. Run 22's tree on its routes: 332 to 363 ps of skew. First detailed route (run 23b, run 22's tree): 28,139 violations after five of six rounds, not finished | top runs 23 and 24, `runs/top_first_route.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top | 1.57% VDD, 1.33% VSS (estimate: TT, 227 mW assumed) | top grid analysis, `runs/top_grid.rst` |
-| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top: not run | slice run 22, `signoff` (slack), commit dc00a39 |
+| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top: not run | slice run 23e, `signoff` (slack), commit 65fa603 |
 | Core skew across the hierarchy | at most 100 ps | run 24: 45.1 ps at SS before repair (placement parasitics), 94.9 ps after repair (three-round global-route estimate), 182.2 ps on the routes of ten rounds, with the routed slice's model (estimate) | top run 24, `runs/top_first_route.rst` |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top: not run | slice run 23e, `signoff`, commit 65fa603 |
 
