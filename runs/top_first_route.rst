@@ -102,10 +102,12 @@ Round  Violations  Time (min)
 2      40,714      30
 3      30,602      64
 4      28,139      55
+5      27,082      62
 =====  ==========  ============
 
-The sixth round was still running when this record was written, so the top
-has no routed database yet. The counts fall slowly, and at this rate the
+The router ended its six rounds at 27,082 violations. Its database was
+still being written, with filler, when this record was written, so the top
+has no routed database, extraction or GDS yet. The counts fall slowly, and at this rate the
 top will not route clean in a handful of rounds. The violations were not
 yet read by type or place, since the router writes its report only at the
 end.

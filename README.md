@@ -41,9 +41,8 @@ over the slices, but its clock trees, balanced on the clock stage's
 estimate, read 182 to 363 ps of core skew across the hierarchy on the
 routes. `scan_en` is now an asynchronous input in functional mode, bounded
 to one core period, and its buffering by repair still misses that bound by
-270 ps. The first detailed route of the top, on run 22's tree, had 28,139
-violations after five of its six rounds and was still running when this was
-written, so the top has no routed database, no GDS and no whole `signoff`
+270 ps. The first detailed route of the top, on run 22's tree, ended its six
+rounds at 27,082 violations, and its database was still being written, so the top has no routed database, no GDS and no whole `signoff`
 run (`runs/top_first_route.rst`).
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
@@ -76,7 +75,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top's own size | about 18,000 cells | 35,820 placed without taps (10,911 repair buffers), 39,759 after the clock tree and its repair (see `signoff/pending`) | top run 24, `runs/top_first_route.rst` |
 | Top setup at placement | within about 5% of the period (-59 ps) | -13.1 ps, hold +8.5 ps (ideal clocks) | top run 24, `runs/top_first_route.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift and four-state simulation passed on run 22's tree netlist with slice run 22's routed netlist (own checks) | top runs 22 and 24, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 24: core skew across the hierarchy 94.9 ps at SS after the clock stage's repair, 182.2 ps on the routes of ten rip-up rounds with 2,574 overflow; there core-domain setup -171.4 ps, `scan_en` bound -270.5 ps, hold -90.6 ps at FF. Run 22's tree on its routes: 332 to 363 ps of skew. First detailed route (run 23b, run 22's tree): 28,139 violations after five of six rounds, not finished | top runs 23 and 24, `runs/top_first_route.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 24: core skew across the hierarchy 94.9 ps at SS after the clock stage's repair, 182.2 ps on the routes of ten rip-up rounds with 2,574 overflow; there core-domain setup -171.4 ps, `scan_en` bound -270.5 ps, hold -90.6 ps at FF. Run 22's tree on its routes: 332 to 363 ps of skew. First detailed route (run 23b, run 22's tree): 27,082 violations after six rounds, no routed database written yet | top runs 23 and 24, `runs/top_first_route.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top | 1.57% VDD, 1.33% VSS (estimate: TT, 227 mW assumed) | top grid analysis, `runs/top_grid.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top: not run | slice run 23e, `signoff` (slack), commit 65fa603 |
 | Core skew across the hierarchy | at most 100 ps | run 24: 45.1 ps at SS before repair (placement parasitics), 94.9 ps after repair (three-round global-route estimate), 182.2 ps on the routes of ten rounds, with the routed slice's model (estimate) | top run 24, `runs/top_first_route.rst` |
