@@ -45,10 +45,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 # Slices
 # -----------------------------------------------------------------------------
-# Via stacks from the M8 straps down to each slice's M5 supply straps
+# Via stacks from the M8 straps down to each slice's M5 supply straps. Full
+# stacks filled the 1.6 um width of every M8 strap, so their M6 landings
+# took 27.6 of the 91.8 um height of a slice from the horizontal routes
+# across it, and M6 over the slices held most of the global route's
+# overflow. Two rows of cuts a stack leave 450 stacks a rail in each slice.
 define_pdn_grid -name slices -macro -cells wcb_slice -voltage_domains CORE \
     -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $slice_via_rows
 
 pdngen
 

@@ -39,6 +39,9 @@ set strap_width   0.12
 set strap_pitch   10.8
 set strap_offset  2.0
 
+# Rows of cuts in each via stack onto the slices' M5 straps
+set slice_via_rows 2
+
 # Bump footprints of each rail
 set bump_pitch    50.0
 set bump_size     16.0

@@ -37,7 +37,14 @@ if {$::env(VIEW) eq "lef"} {
 set corner $::env(VIEW_CORNER)
 set routed [file exists $slice_build/final.odb]
 
-if {$routed} {
+# SLICE_VIEW_STAGE=grt_ff takes the models from the slice's tree repaired on
+# global routes, so that the top's tree can start before the slice is
+# routed. Its clock arcs come from global-route parasitics (an estimate).
+set stage [expr {[info exists ::env(SLICE_VIEW_STAGE)] ? $::env(SLICE_VIEW_STAGE) : ""}]
+if {$stage ne ""} {
+    set routed 0
+    read_db $slice_build/$stage.odb
+} elseif {$routed} {
     read_db $slice_build/final.odb
 } else {
     read_db $slice_build/place.odb
@@ -58,7 +65,7 @@ foreach line [split [read $input] "\n"] {
 close $input
 close $output
 
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {$routed || $stage ne ""}]
 read_constraints $model_sdc
 
 set model $views/wcb_slice_$corner.lib
@@ -67,6 +74,18 @@ if {$routed} {
     read_spef $slice_build/final_$corner.spef
     write_timing_model -library_name wcb_slice_$corner -cell_name wcb_slice $model
     puts "timing model of wcb_slice at $corner from the routed slice"
+    exit
+}
+
+if {$stage ne ""} {
+    source flow/slice/settings.tcl
+    set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    global_route -allow_congestion
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    write_timing_model -library_name wcb_slice_$corner -cell_name wcb_slice $model
+    puts "timing model of wcb_slice at $corner from $stage, on global routes"
     exit
 }
 
