@@ -10,6 +10,7 @@ source flow/top/views.tcl
 source flow/top/checks.tcl
 source flow/top/reports.tcl
 source flow/slice/clock_gates.tcl
+source flow/top/balance.tcl
 read_constraints flow/sdc/wcb_top.func.sdc
 
 set block [ord::get_db_block]
@@ -159,23 +160,8 @@ proc trunk_points {x0 y0 x1 y1} {
 }
 
 # -----------------------------------------------------------------------------
-# Clock buffers and chains
+# Clock chains
 # -----------------------------------------------------------------------------
-proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc clock_buffer {master name x y input output} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    return $inst
-}
-
 # Repeaters every step along the points, from the source net to the pin
 proc lay_chain {source points pin step master prefix} {
     set net   $source
@@ -203,22 +189,6 @@ proc lay_chain {source points pin step master prefix} {
     }
     $pin connect $net
     return $count
-}
-
-# A run of buffers ahead of one pin, placed at its cell
-set pad_count 0
-proc insert_pad {pin count master prefix} {
-    global pad_count
-    set net [$pin getNet]
-    lassign [[$pin getInst] getLocation] x y
-    $pin disconnect
-    for {set index 0} {$index < $count} {incr index} {
-        set name "${prefix}_[incr pad_count]"
-        set output [clock_net $name]
-        clock_buffer $master $name $x $y $net $output
-        set net $output
-    }
-    $pin connect $net
 }
 
 # -----------------------------------------------------------------------------
@@ -349,7 +319,6 @@ dict for {key sinks} $members {
 # insertion sits once at the root of its own trunk.
 set trunk_step   [expr {70 * $dbu}]
 set trunk_master BUFx12_ASAP7_75t_L
-set pad_master   BUFx4_ASAP7_75t_L
 
 set root_x [[[$block findBTerm core_clk] getBBox] xMin]
 set root_y [[[$block findBTerm core_clk] getBBox] yMin]

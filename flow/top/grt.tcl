@@ -8,6 +8,7 @@ set build $::env(TOP_BUILD)
 read_db $build/cts.odb
 source flow/top/views.tcl
 source flow/top/reports.tcl
+source flow/top/balance.tcl
 set ::clock_tree_built 1
 read_constraints flow/sdc/wcb_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -24,6 +25,45 @@ global_route -congestion_iterations $grt_iterations -allow_congestion \
 estimate_parasitics -global_routing
 report_clock_tree_figures
 report_top "global route"
+
+# =============================================================================
+# Balance on the routes
+# =============================================================================
+# The clock stage pads the taps and slice drivers against each other on the
+# placement estimate. The routes add detours to some clock nets, and the
+# core skew across the hierarchy of run 24 rose from 94.9 ps there to
+# 182.2 ps on them, so the early groups are padded again on the routes.
+set pad_delay [pad_buffer_delay 26.0]
+set balance_passes 2
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    set arrivals [tap_arrivals]
+    set target 0.0
+    foreach entry $arrivals {
+        set target [expr {max($target, [lindex $entry 1])}]
+    }
+    set counts {}
+    foreach entry $arrivals {
+        lassign $entry pin arrival
+        set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+        if {$count > 0} {
+            lappend counts $pin $count
+        }
+    }
+    puts [format "route balance pass %d: %d groups, latest %.1f ps, %d of them a pad buffer (%.1f ps) or more early" \
+        $pass [llength $arrivals] $target [expr {[llength $counts] / 2}] $pad_delay]
+    if {![llength $counts]} {
+        break
+    }
+
+    global_route -start_incremental
+    foreach {pin count} $counts {
+        insert_pad $pin $count $pad_master route_clock_pad
+    }
+    detailed_placement -max_displacement $legalize_reach
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_clock_tree_figures
+}
 
 # =============================================================================
 # Repair on routes

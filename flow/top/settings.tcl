@@ -104,10 +104,10 @@ set grt_iterations       10
 # parasitics, so the first routed pass leaves it out.
 set repair_on_routes     0
 
-# Detailed routing rounds. The slice's router stalled from its 13th on, and
-# its early rounds took 15 minutes each on 8 threads, so the top's first
-# routed pass stops after six to leave time for its sign-off run.
-set route_iterations     6
+# Detailed routing rounds. The top's first routed pass took 30 to 64
+# minutes a round on 8 threads (run 23b), so it stops after four to leave
+# time for its sign-off run.
+set route_iterations     4
 
 # =============================================================================
 # Antennas and filler

@@ -45,9 +45,9 @@ top_place_inputs     = flow/top/place.tcl $(TOP_SETUP) $(TOP_CHECKS) flow/sdc/wc
 	$(TOP_BUILD)/pdn.odb $(wildcard $(SLICE_LIB))
 top_ir_inputs        = flow/top/ir.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
 top_scan_inputs      = flow/top/scan.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
-top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/slice/clock_gates.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
+top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/top/balance.tcl flow/slice/clock_gates.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/scan.odb
-top_grt_inputs       = flow/top/grt.tcl flow/top/reports.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/cts.odb
+top_grt_inputs       = flow/top/grt.tcl flow/top/reports.tcl flow/top/balance.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/cts.odb
 top_route_inputs     = flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/grt.odb
 top_final_inputs     = flow/top/final.tcl flow/top/reports.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/route.odb
