@@ -51,6 +51,9 @@ Run  Record                   ENTRIES  Queue    Stage  Parasitics  WNS     TNS  
 23   slice_run23              33       4        grt    G           +20.1   0         +4.3    0         --     7,655  28,366
 23   slice_run23              33       4        route  X           -46.4   -519      --      0         232    --     28,366
 23   slice_run23              33       4        final  X           -6.6    -9        +3.5    0         232    7,655  28,366
+23r  slice_run24              33       4        final  X           -6.6    -9        +3.5    0         232    7,655  28,366
+24   slice_run24              33       4        grt    G           +21.7   0         +10.0   0         --     --     28,553
+24   slice_run24              33       4        route  --          --      --        --      0         9,091  --     28,553
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -93,15 +96,21 @@ of stray register clock pins and through repair on global routes with a
 alone and hold at FF alone. Run 23e is its ECO stage again with the slew
 swaps, whose final figures equal run 23's row.
 
+Run 23r is run 23e's flow built again from a clean checkout on a new
+machine, with the same figures at every stage (``runs/slice_run24.rst``).
+Run 24 padded the AND-OR gates of five inputs or more in detailed placement
+and was stopped in its third router iteration, whose count its route row
+gives.
+
 2 Top
 =====
 
-The table lists the top's runs in order. Every run used SS with ideal clocks,
-the functional SDC and placement parasitics (P). Hold is the worst hold slack
-with ideal clocks. Area counts cells, taps and slices, and cells count
-standard cells without taps. No run has reached the global route stage, so
-there is no DRC count yet, and the overflow comes from analysis routes of a
-placement. Run 1 placed on a trial slice abstract of the same
+The table lists the top's runs in order. Every run used SS and the
+functional SDC. Slack comes from placement parasitics (P) or global-route
+parasitics (G). Hold is the worst hold slack with ideal clocks before the
+clock tree, and at FF with propagated clocks after it. Area counts cells,
+taps and slices, and cells count standard cells without taps. The overflow
+of runs up to 22 comes from analysis routes of a placement. Run 1 placed on a trial slice abstract of the same
 size under ``build/wcb_top_trial``, and every later run on the slice's own
 views.
 
@@ -139,6 +148,10 @@ Run  Record                Stage   Parasitics  WNS     TNS       Hold    Overflo
 24   top_first_route       scan    P           -1309.7 -1124989  -18.5   --        --   --       36,344
 24   top_first_route       cts     G           -269.2  -122131   -26.3   yes       --   116,186  39,759
 24   top_first_route       grt     G           -270.5  -157691   -90.6   2,574     --   116,186  39,759
+25   top_run25             place   P           +28.2   0         +8.5    --        --   115,208  36,122
+25   top_run25             scan    P           -13.0   -422      +0.6    --        --   --       36,645
+25   top_run25             cts     G           -16.2   -16       -22.9   yes       --   --       39,684
+25   top_run25             grt     G           -135.0  -8,131    -37.1   1,383     --   --       39,779
 ===  ====================  ======  ==========  ======  ========  ======  ========  ===  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -195,3 +208,8 @@ run 23b with ten rounds and no repair, then went on to detailed routing.
 Run 24 is the flow from synthesis in ``build/wcb_top``, stopped after its
 global route, whose row gives the stage's report on the routes of ten
 rounds. The grt rows give hold at FF with propagated clocks.
+
+Run 25 is the flow from synthesis again, on a new machine, with two rows
+of cuts in the via stacks onto the slices, ``scan_en`` bounded by 7 ns and
+the clock balance on the global routes (``runs/top_run25.rst``). Its grt
+row gives the figures after that balance, with no repair on the routes.

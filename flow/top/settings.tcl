@@ -104,9 +104,9 @@ set grt_iterations       10
 # parasitics, so the first routed pass leaves it out.
 set repair_on_routes     0
 
-# Detailed routing rounds. The top's first routed pass took 30 to 64
-# minutes a round on 8 threads (run 23b), so it stops after four to leave
-# time for its sign-off run.
+# Last detailed-routing round, counted from 0. The top's first routed pass
+# took 30 to 64 minutes a round on 8 threads (run 23b), so it stops after
+# five rounds to leave time for its sign-off run.
 set route_iterations     4
 
 # =============================================================================

@@ -1,0 +1,112 @@
+=====================================================
+Top run 25: via stacks over the slices, clock balance
+=====================================================
+
+Run 25 is the top flow from synthesis in ``build/wcb_top``, built on a new
+machine together with the slice (slice run 23 rebuilt, ``runs/slice_run24.rst``).
+Synthesis to scan ran through ``make`` at commit ea180d4 on four threads,
+with the views of the placed slice. The clock tree, global and detailed
+routing and the final stage were run by hand with the same stage scripts
+(commit 23e5ed9) and the views of the slice's tree repaired on global
+routes (``SLICE_VIEW_STAGE=grt_ff``), so that the top's tree could start
+before the slice was routed. Those views are estimates.
+
+1 M6 over the slices
+====================
+
+Most of the global route's overflow in runs 21 to 24 lay on M6 over the
+slices. The grid's via stacks from the M8 straps down to each slice's M5
+straps filled the 1.6 um width of every M8 strap, one stack wherever an M8
+strap crossed a slice strap of its own net. Their M6 landings, 0.054 by
+1.536 um every 2.976 um along each strap, covered 27.6 of the 91.8 um
+height of a slice, so that 30% of the horizontal M6 tracks could not cross
+a slice at all. Two rows of cuts a stack (``-max_rows``) leave 2.4 um of
+the height covered, and still 450 stacks a rail in each slice.
+
+========================================  ==========  ==========
+Figure                                    Run 24      Run 25
+========================================  ==========  ==========
+M6 height over a slice under landings     27.6 um     2.4 um
+Overflow after ten rip-up rounds, M6      2,121       645
+Overflow after ten rip-up rounds, total   2,574       1,383
+========================================  ==========  ==========
+
+2 Scan enable
+=============
+
+In function ``scan_en`` is now bounded by 7 ns, the 10 ns scan period less
+the 3 ns that every port has outside the block in shift, since it switches
+only in test while the clocks run at the scan rate. Repair no longer buffers
+its 5,600 loads for one core period, which it had missed by 270 ps in
+run 24.
+
+3 Clock balance on the routes
+=============================
+
+The clock stage pads the taps and the slice drivers against each other on
+the placement estimate. On the routes of run 24 the core skew across the
+hierarchy rose from 94.9 to 182.2 ps. The global route stage now measures
+the arrivals of every tap and slice driver on the routes and pads the early
+ones again, in two passes with incremental routing. The table gives the
+figures at SS, with the slice's model from its global routes.
+
+==========================================  ==========  ==========
+Figure                                      Run 24      Run 25
+==========================================  ==========  ==========
+Skew, clock stage estimate (ps)             94.9        118.0
+Skew on the routes, before balance (ps)     182.2       120.9
+Skew on the routes, after balance (ps)      --          65.7 (FF 78.8)
+Pad buffers, clock stage / routes           --          207 / 95
+==========================================  ==========  ==========
+
+4 Results
+=========
+
+The table gives the figures of each stage at SS, with hold at FF once the
+tree is built. Placement uses ideal clocks.
+
+==========  ===========  ==========  ==========  ==========  ==========
+Stage       Parasitics   WNS (ps)    TNS (ps)    Hold (ps)   Cells
+==========  ===========  ==========  ==========  ==========  ==========
+place       GR estimate  +28.2       0           +8.5        36,122
+scan        placement    -13.0       -422        +0.6        36,645
+cts         GR estimate  -16.2       -16         -22.9       39,684
+grt         GR           -135.0      -8,131      -37.1       39,779
+==========  ===========  ==========  ==========  ==========  ==========
+
+After the balance the worst setup paths end at the slices' ``wr_data``
+inputs and the release slots, and the worst hold paths at the pending
+report registers. Repair on the routes stayed off in this run.
+
+5 Detailed route
+================
+
+The detailed route of run 25 ran on eleven threads, from the global route
+above with its 1,383 overflow. The router's count after each round:
+
+=====  ==========  ============
+Round  Violations  Time (min)
+=====  ==========  ============
+0      65,087      34
+1      46,906      35
+2      46,847      23
+3      36,128      58
+=====  ==========  ============
+
+After round 3 most violations lie on M2 to M4, not on M6:
+
+.. code-block:: text
+
+   Viol/Layer   M2     V2   M3     V3   M4     V4   M5     M6    M7
+   CutSpcTbl    0      0    0      776  0      863  0      0     0
+   EOL          1103   0    759    0    748    0    229    122   28
+   Metal Spc    1019   0    880    0    575    0    242    203   32
+   Short        6614   393  2285   58   3535   54   541    826   109
+   eolKeepOut   4233   0    2721   0    4753   0    1223   694   97
+
+The router's first count (65,087) is no lower than run 23b's (61,804), so
+relieving M6 alone did not make the top routable. The global route ran with
+no layer adjustment, so its capacity on M2 to M4 among the hub's cells is
+optimistic, and it still ended with 576 overflow on those layers. The next
+run needs an adjustment on the lower layers, as the slice has, and a global
+route with no overflow before the detailed route.

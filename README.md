@@ -19,31 +19,34 @@ x 70 to 100 um and y 70 to 90 um.
 
 ![Top after its clock tree](runs/wcb_top_place.png)
 
-The top of run 24 after its clock tree: the eight slices, the notch at the
-lower left, the hub between the slice rows and the release strip along the
-upper edge.
+The top of run 25 after its global route: the eight slices, the notch at
+the lower left, the hub between the slice rows and the release strip along
+the upper edge.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol
 models and both levels through placement are in place. The slice flow of
-commit 65fa603 (run 23e) passes `signoff` slack at SS and FF in both modes,
-and now also its clock and electrical checks: a register that the tree
-builder left 92 um from its driver is moved to a leaf, repair on global
-routes keeps a 15% slew margin, and the ECO moves the driver of any routed
-slew violation to SLVT. DRC, power, IR drop, equivalence, crossings, the
-testbench on the netlist, coverage and mutants pass too. Its misses are the
-router's 232 violations (35 LVS shorts) among the age and dependency logic,
-where run 22 left 77, and the utilization of 57% against 52%
-(`runs/slice_run23.rst`). The top's runs use slice run 22's GDS and views. The top routes
-globally in ten rip-up rounds to 1,880 to 2,574 overflow, most of it on M6
-over the slices, but its clock trees, balanced on the clock stage's
-estimate, read 182 to 363 ps of core skew across the hierarchy on the
-routes. `scan_en` is now an asynchronous input in functional mode, bounded
-to one core period, and its buffering by repair still misses that bound by
-270 ps. The first detailed route of the top, on run 22's tree, ended its six
-rounds at 27,082 violations, and its database was still being written, so the top has no routed database, no GDS and no whole `signoff`
-run (`runs/top_first_route.rst`).
+commit 65fa603, built again from a clean checkout as run 23r with the same
+figures as run 23e, passes 26 of `signoff`'s checks, slack at SS and FF in
+both modes, clocks, electrical, DRC, power, IR drop, equivalence,
+crossings, the testbench on the netlist, coverage and mutants among them.
+Its misses are the router's 232 violations (35 LVS shorts) among the age
+and dependency logic and the utilization of 57% against 52%
+(`runs/slice_run23.rst`, `runs/slice_run24.rst`).
+
+The top's run 25 took two causes out of its routing and clocking
+(`runs/top_run25.rst`). The grid's via stacks onto the slice straps had
+taken 30% of the horizontal M6 tracks over every slice, and with two rows
+of cuts a stack the global route's overflow fell from 2,574 to 1,383 (M6
+from 2,121 to 645). The taps and slice drivers are now balanced again on
+the global routes, which took the core skew across the hierarchy from
+120.9 to 65.7 ps at SS (78.8 ps at FF), within the 100 ps target on those
+routes. `scan_en` is bounded in functional mode by 7 ns, the scan period
+less the shift port budget. On the routes the top misses setup by 135 ps
+and hold by 37 ps, since repair on the routes stayed off. Its detailed
+route still leaves tens of thousands of violations (36,128 after four
+rounds), so the top has no clean routed database yet.
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
@@ -64,22 +67,22 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Data-then-flag throughput | recorded | 676.2 writes per 1,000 cycles | testbench `+test=flagged`, commit 110e42e |
 | Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=strong`, commit 110e42e |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passed; 30 of 30 mutants, 20 of 20 in control logic | `signoff --only mutants`, commit 2b498cb |
-| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice run 23e, `signoff` (gatesim), commit 65fa603 |
+| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice runs 23e and 23r, `signoff` (gatesim), commits 65fa603 and 23e5ed9 |
 | Slice size | about 24,000 cells and 10 macros | 24,681 placed cells with 641 input buffers, 10 macros (ENTRIES = 33); 28,475 after the tree and repair on global routes | slice run 22, commit dc00a39 |
 | Slice utilization | 52% | 54% placed (flow report); 57.05% in the final database (own check, missed) | slice runs 22 and 23e |
 | Slice setup at placement | within about 5% of the period (-59 ps) | 0.0 ps on global-route parasitics | slice runs 20 and 22 |
 | SLVT share, slice | at most 28% of cells | 0.5% (140 of 28,366 cells) after the swap ECO (own check) | slice run 23e |
 | Slice after the clock tree | no negative slack | -51.5 ps setup, -36.3 ps hold before repair (placement estimate); +20.1 ps setup at SS alone and +4.3 ps hold at FF alone after repair on global-route parasitics, no overflow | slice run 23, `runs/slice_run23.rst` |
-| Slice routing | no DRC error | run 23: 232 detailed-route violations after 16 iterations, within x 70 to 100 um, y 70 to 90 um (run 22: 77); LVS 35 shorts from them (run 22: 23) | slice runs 22 and 23, `runs/slice_run23.rst` |
+| Slice routing | no DRC error | run 23: 232 detailed-route violations after 16 iterations, within x 70 to 100 um, y 70 to 90 um (run 22: 77); LVS 35 shorts from them (run 22: 23); run 23r the same | slice runs 22, 23 and 23r, `runs/slice_run23.rst`, `runs/slice_run24.rst` |
 | Slice timing, routed | no negative slack | run 23: -46.4 ps setup at SS on extracted routes, -6.6 ps after the swap ECO (98 cells to SLVT), +3.5 ps hold, in the flow's report; `signoff` slack passed at SS and FF in both modes | slice run 23e, `runs/slice_run23.rst`, commit 65fa603 |
-| Top's own size | about 18,000 cells | 35,820 placed without taps (10,911 repair buffers), 39,759 after the clock tree and its repair (see `signoff/pending`) | top run 24, `runs/top_first_route.rst` |
-| Top setup at placement | within about 5% of the period (-59 ps) | -13.1 ps, hold +8.5 ps (ideal clocks) | top run 24, `runs/top_first_route.rst` |
+| Top's own size | about 18,000 cells | 36,122 placed without taps (11,214 repair buffers), 39,684 after the clock tree and its repair, 39,779 after the balance on the routes (see `signoff/pending`) | top run 25, `runs/top_run25.rst` |
+| Top setup at placement | within about 5% of the period (-59 ps) | +28.2 ps, hold +8.5 ps (ideal clocks) | top run 25, `runs/top_run25.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift and four-state simulation passed on run 22's tree netlist with slice run 22's routed netlist (own checks) | top runs 22 and 24, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 24: core skew across the hierarchy 94.9 ps at SS after the clock stage's repair, 182.2 ps on the routes of ten rip-up rounds with 2,574 overflow; there core-domain setup -171.4 ps, `scan_en` bound -270.5 ps, hold -90.6 ps at FF. Run 22's tree on its routes: 332 to 363 ps of skew. First detailed route (run 23b, run 22's tree): 27,082 violations after six rounds, no routed database written yet | top runs 23 and 24, `runs/top_first_route.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847 and 36,128 violations after rounds 0 to 3 | top run 25, `runs/top_run25.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top | 1.57% VDD, 1.33% VSS (estimate: TT, 227 mW assumed) | top grid analysis, `runs/top_grid.rst` |
-| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top: not run | slice run 23e, `signoff` (slack), commit 65fa603 |
-| Core skew across the hierarchy | at most 100 ps | run 24: 45.1 ps at SS before repair (placement parasitics), 94.9 ps after repair (three-round global-route estimate), 182.2 ps on the routes of ten rounds, with the routed slice's model (estimate) | top run 24, `runs/top_first_route.rst` |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top: not run | slice run 23e, `signoff`, commit 65fa603 |
+| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top: not run | slice runs 23e and 23r, `signoff` (slack), commits 65fa603 and 23e5ed9 |
+| Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes, with the slice's model from its global routes (estimate) | top run 25, `runs/top_run25.rst` |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top: not run | slice runs 23e and 23r, `signoff`, commits 65fa603 and 23e5ed9 |
 
 ## Using the repository
 
