@@ -84,11 +84,8 @@ budget of their interface. The resets are asynchronous inputs and have no
 budget. Inside the block their paths are bounded by one core period
 (Specification, section 9). In function ``scan_en`` is treated the same
 way, since it must stay at 0 there: it has no budget, and its paths to the
-scan flops and clock gates of both domains are bounded by 7 ns, the scan
-period less the 3 ns that every port has outside the block in shift. The
-tester must therefore switch it only while the clocks run at the scan rate,
-at least one scan period before the next clock edge. In shift it is held
-at 1.
+scan flops and clock gates of both domains are bounded by one core period.
+In shift it is held at 1.
 
 5 Strongly ordered writes
 =========================

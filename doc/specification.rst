@@ -687,11 +687,8 @@ At the top ``scan_en`` reaches 5,563 scan flops and the clock gates of both
 domains. Its input delay cannot count from the core clock's mean arrival,
 which lies near 800 ps at SS once the top's tree is balanced against the
 slices, since the bound into the fabric domain would then be missed before
-any wire. In function it is an asynchronous input, like the resets, with no
-hold check. It switches only in test, while both clocks run at the scan
-rate, so its paths are bounded by the 10 ns scan period less the 3 ns that
-every port has outside the block in shift, 7 ns from the port. It must be 0
-in function.
+any wire. In function it is an asynchronous input, like the resets, bounded
+by one core period from the port with no hold check. It must be 0 there.
 
 11 Power
 ========

@@ -210,6 +210,7 @@ global route, whose row gives the stage's report on the routes of ten
 rounds. The grt rows give hold at FF with propagated clocks.
 
 Run 25 is the flow from synthesis again, on a new machine, with two rows
-of cuts in the via stacks onto the slices, ``scan_en`` bounded by 7 ns and
-the clock balance on the global routes (``runs/top_run25.rst``). Its grt
+of cuts in the via stacks onto the slices, ``scan_en`` bounded by 7 ns
+(withdrawn afterwards, since ``signoff`` allows at most one core period)
+and the clock balance on the global routes (``runs/top_run25.rst``). Its grt
 row gives the figures after that balance, with no repair on the routes.

@@ -34,11 +34,21 @@ Overflow after ten rip-up rounds, total   2,574       1,383
 2 Scan enable
 =============
 
-In function ``scan_en`` is now bounded by 7 ns, the 10 ns scan period less
+Run 25 bounded ``scan_en`` in function by 7 ns, the 10 ns scan period less
 the 3 ns that every port has outside the block in shift, since it switches
-only in test while the clocks run at the scan rate. Repair no longer buffers
-its 5,600 loads for one core period, which it had missed by 270 ps in
-run 24.
+only in test while the clocks run at the scan rate. Repair then left its
+5,600 loads alone. An early ``signoff`` run on the synthesized netlist then
+failed the constraint limits:
+
+.. code-block:: text
+
+   FAIL  sdc          22 of 23 items passed
+           fail limits/func: set_max_delay: 7 (at most 1.176)
+
+The bound is therefore back at one core period in the constraints, so
+run 25's database carries a ``scan_en`` tree that was never repaired
+against it. The enable needs a buffer tree of its own, laid out like a
+clock trunk, since repair left it 270 ps over the bound in run 24.
 
 3 Clock balance on the routes
 =============================

@@ -97,12 +97,12 @@ set_output_delay {*}$fabric -min 0   $fabric_scan_out
 # and hold repair with the functional paths. It is 0 throughout functional
 # operation and switches only in test, while the clocks run at the 100 MHz
 # scan rate, so here it is an asynchronous input, as the raw resets are: it
-# has no input delay on either clock. Its paths to the clock gates and scan
-# flops of both domains are bounded to the scan period less the 3 ns that
-# every port has outside the block in shift. A bound of one core period was
-# missed by 270 ps after repair had spent its buffers on a net of 5,600
-# loads across the whole outline (top run 24), which no test needs.
-set_max_delay 7000 -ignore_clock_latency -from [get_ports scan_en]
+# has no input delay on either clock and reaches the clock gates and scan
+# flops of both domains within one core period. Counted from core_clk's mean
+# arrival, the core tree's latency of about 805 ps at SS took most of that
+# period before the port, and the bound into the fabric domain missed by
+# 739 ps (top run 22). The shift constraints hold it at 1.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en]
 # Asynchronous input, so no hold check
 set_false_path -hold -from [get_ports scan_en]
 

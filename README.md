@@ -42,9 +42,11 @@ of cuts a stack the global route's overflow fell from 2,574 to 1,383 (M6
 from 2,121 to 645). The taps and slice drivers are now balanced again on
 the global routes, which took the core skew across the hierarchy from
 120.9 to 65.7 ps at SS (78.8 ps at FF), within the 100 ps target on those
-routes. `scan_en` is bounded in functional mode by 7 ns, the scan period
-less the shift port budget. On the routes the top misses setup by 135 ps
-and hold by 37 ps, since repair on the routes stayed off. Its detailed
+routes. Run 25 bounded `scan_en` in functional mode by 7 ns, the scan
+period less the shift port budget, but `signoff` limits a maximum delay to
+one core period, so the bound is back at 1,176 ps and the enable still
+needs a distribution of its own. On the routes the top misses setup by
+135 ps and hold by 37 ps, since repair on the routes stayed off. Its detailed
 route still leaves tens of thousands of violations (36,128 after four
 rounds), so the top has no clean routed database yet.
 
