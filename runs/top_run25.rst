@@ -92,7 +92,8 @@ report registers. Repair on the routes stayed off in this run.
 ================
 
 The detailed route of run 25 ran on eleven threads, from the global route
-above with its 1,383 overflow. The router's count after each round:
+above with its 1,383 overflow, for five rounds (the last round's index is
+4). The router's count after each round:
 
 =====  ==========  ============
 Round  Violations  Time (min)
@@ -101,9 +102,11 @@ Round  Violations  Time (min)
 1      46,906      35
 2      46,847      23
 3      36,128      58
+4      33,634      54
 =====  ==========  ============
 
-After round 3 most violations lie on M2 to M4, not on M6:
+After round 3 most violations lay on M2 to M4, not on M6, and round 4 left
+the same pattern:
 
 .. code-block:: text
 
