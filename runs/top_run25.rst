@@ -123,3 +123,26 @@ no layer adjustment, so its capacity on M2 to M4 among the hub's cells is
 optimistic, and it still ended with 576 overflow on those layers. The next
 run needs an adjustment on the lower layers, as the slice has, and a global
 route with no overflow before the detailed route.
+
+6 Final stage
+=============
+
+The final stage extracted the routed top (six minutes) and the stream
+merged the slice's GDS. Its report on the extracted routes, with the
+slice's models from its global routes, at SS with hold at FF:
+
+.. code-block:: text
+
+   SS core skew across the hierarchy  69.6 ps
+   FF core skew across the hierarchy  98.3 ps
+   u_inbound.skid[117]/SE   1127.06 2771.37 -1644.31 (VIOLATED)   scan_en bound
+   u_release.slot1[444]/D   1838.35 2130.26  -291.91 (VIOLATED)   core_clk
+   u_pending.release_report_stream[2]/SI  554.82 495.79 -59.03 (VIOLATED)
+   u_fabric_reset.clear_n_OR2x2_ASAP7_75t_L_Y/B  320.00 1046.69 -726.69 (VIOLATED)
+
+The skew stays within 100 ps on the extracted routes at both corners. The
+``scan_en`` bound fails by 1.6 ns, since the enable was left unrepaired under
+the withdrawn 7 ns bound. Core setup falls to -291.9 ps on the release
+slots, whose routes the router's detours lengthened, and hold to -59.0 ps.
+The fabric-domain miss at the reset synchronizer's clear gate was not read
+further.

@@ -49,7 +49,11 @@ needs a distribution of its own. On the routes the top misses setup by
 135 ps and hold by 37 ps, since repair on the routes stayed off. Its detailed
 route ended its five rounds at 33,634 violations, mostly shorts and
 end-of-line rules on M2 to M4 among the hub's cells, so the top's routed
-database is far from clean.
+database is far from clean. On its extraction the core skew across the
+hierarchy is 69.6 ps at SS and 98.3 ps at FF, core setup -291.9 ps, hold
+-59.0 ps and the `scan_en` bound -1.6 ns. Its GDS is streamed with the
+slices merged, and its first whole `signoff` run was still going when
+this was written.
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
@@ -81,10 +85,10 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top's own size | about 18,000 cells | 36,122 placed without taps (11,214 repair buffers), 39,684 after the clock tree and its repair, 39,779 after the balance on the routes (see `signoff/pending`) | top run 25, `runs/top_run25.rst` |
 | Top setup at placement | within about 5% of the period (-59 ps) | +28.2 ps, hold +8.5 ps (ideal clocks) | top run 25, `runs/top_run25.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift and four-state simulation passed on run 22's tree netlist with slice run 22's routed netlist (own checks) | top runs 22 and 24, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4 | top run 25, `runs/top_run25.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF | top run 25, `runs/top_run25.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top | 1.57% VDD, 1.33% VSS (estimate: TT, 227 mW assumed) | top grid analysis, `runs/top_grid.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top: not run | slice runs 23e and 23r, `signoff` (slack), commits 65fa603 and 23e5ed9 |
-| Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes, with the slice's model from its global routes (estimate) | top run 25, `runs/top_run25.rst` |
+| Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate) | top run 25, `runs/top_run25.rst` |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top: not run | slice runs 23e and 23r, `signoff`, commits 65fa603 and 23e5ed9 |
 
 ## Using the repository
