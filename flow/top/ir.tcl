@@ -80,8 +80,12 @@ dict for {net net_pads} $pads {
         foreach strap [lsort -real -index 0 $strap_x] {
             lassign $strap center bottom top
             if {abs($center - $x) > $bump_size / 2 || $y < $bottom || $y > $top} continue
+            # A strap can end inside the pad, above the notch
             foreach dy {-6.0 0.0 6.0} {
-                lappend points [format {["M9", %.1f, %.1f]} $center [expr {$y + $dy}]]
+                set point_y [expr {$y + $dy}]
+                if {$point_y >= $bottom && $point_y <= $top} {
+                    lappend points [format {["M9", %.1f, %.1f]} $center $point_y]
+                }
             }
         }
         lappend lines [join $points ", "]
