@@ -146,3 +146,49 @@ the withdrawn 7 ns bound. Core setup falls to -291.9 ps on the release
 slots, whose routes the router's detours lengthened, and hold to -59.0 ps.
 The fabric-domain miss at the reset synchronizer's clear gate was not read
 further.
+
+7 First whole sign-off run
+==========================
+
+The first whole ``signoff`` run of the top (commit 7de746b's configuration,
+ten jobs) read run 25's final database and GDS with the slice's final views.
+The checks that had finished when this was written:
+
+.. code-block:: text
+
+   PASS  lock placement size design grid coverage bench crossings parasitics
+         corners gatesim power exceptions sdc constrained mutants
+   FAIL  structure    4 of 6    ahb_hresp constant; ahb_haddr[1:0], ahb_hsize, ahb_htrans[0] unread
+   FAIL  macros       6 of 7    lef/wcb_slice: 9 differences from the LEF the layout was made with
+   FAIL  equiv        5 of 6    32 of 5184 macro inputs differ: the slices' scan_in pins
+   FAIL  rtl          4 of 6    one register undecided (u_inbound.skid_slice[0]); the same scan_in pins
+   FAIL  electrical   1 of 13   slew at SS: 492 pins over, worst 1.047 ns on the fabric reset clear
+   FAIL  slack        23 of 33  setup -1.644 ns (scan_en), hold -61.9 ps at SS, -65.7 ps at TT
+   FAIL  ir           0 of 2    a VDD source point off its strap; VSS 3.44% (at most 2.5)
+   FAIL  clocks       14 of 16  clock slew at TT 283.8 ps on 28 pins (at most 60)
+   FAIL  routing      4 of 40   the router's violations, most in x 320 to 445 um, y 150 to 207 um
+   FAIL  lvs          6 of 7    133 shorts, VDD to VSS among them
+
+Most of the router's violations lie in the gather channel and at the inner
+corner of the notch, where the inbound broadcast crosses into the right
+half, so the routing, LVS, slew and clock slew misses share that cause.
+
+The structure misses are the AHB-Lite interface as the specification gives
+it, so ``signoff/wcb_top.toml`` now allows them with their reasons, and a
+run of the structure check alone then passed (7 of 7). The bump source
+points came from a generator that checked only each pad's centre against
+the straps, and the VDD straps above the notch begin at y = 169.2 um, 0.2 um
+above the lowest point of the first pad row. The generator now keeps only
+the points on a strap and the configuration holds its new list (329 VDD
+points). The project's own grid analysis of run 25 at TT, with 227 mW
+assumed, read 2.11% on VDD and 1.97% on VSS, against 1.57% and 1.33% before
+the via stacks onto the slices were cut to two rows, so those stacks carry
+a share of the drop, and their row count must be set against it.
+
+The macro view mismatch follows from the hand run: the top was placed with
+the slice abstract taken from the slice's grid database, whose implant and
+M1 to M3 obstructions differ from the abstract of the final database that
+the configuration names. The slices' ``scan_in`` pins are driven by the
+top's chains after stitching, which the equivalence and RTL checks count as
+differences, since the configuration declares only the top's scan ports as
+inserted.

@@ -52,8 +52,13 @@ end-of-line rules on M2 to M4 among the hub's cells, so the top's routed
 database is far from clean. On its extraction the core skew across the
 hierarchy is 69.6 ps at SS and 98.3 ps at FF, core setup -291.9 ps, hold
 -59.0 ps and the `scan_en` bound -1.6 ns. Its GDS is streamed with the
-slices merged, and its first whole `signoff` run was still going when
-this was written.
+slices merged. The first whole `signoff` run of the top passed 16 checks
+(placement, grid, crossings, power, gate-level simulation, constraints,
+coverage and mutants among them) and failed routing, LVS (133 shorts),
+slack, slew, clock slew and IR drop, mostly from the router's violations in
+the gather channel, and the macro view, equivalence and RTL checks on the
+hand run's slice abstract and the stitched slice scan inputs
+(`runs/top_run25.rst`, `signoff/pending`).
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
@@ -87,9 +92,9 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift and four-state simulation passed on run 22's tree netlist with slice run 22's routed netlist (own checks) | top runs 22 and 24, `doc/netlist_simulation.rst` |
 | Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF | top run 25, `runs/top_run25.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top | 1.57% VDD, 1.33% VSS (estimate: TT, 227 mW assumed) | top grid analysis, `runs/top_grid.rst` |
-| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top: not run | slice runs 23e and 23r, `signoff` (slack), commits 65fa603 and 23e5ed9 |
+| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice runs 23e and 23r, top run 25, `signoff` (slack), commits 65fa603, 23e5ed9 and 7de746b |
 | Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate) | top run 25, `runs/top_run25.rst` |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top: not run | slice runs 23e and 23r, `signoff`, commits 65fa603 and 23e5ed9 |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), LVS 133 shorts, routing the router's violations, equivalence and RTL failed on the stitched slice scan inputs | slice runs 23e and 23r, top run 25, `signoff`, commits 65fa603, 23e5ed9 and 7de746b |
 
 ## Using the repository
 
