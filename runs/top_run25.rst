@@ -192,3 +192,34 @@ the configuration names. The slices' ``scan_in`` pins are driven by the
 top's chains after stitching, which the equivalence and RTL checks count as
 differences, since the configuration declares only the top's scan ports as
 inserted.
+
+8 Own checks
+============
+
+The project's own checks ran on the final netlists of slice run 23r and top
+run 25, each copy of the slice with its own parasitics.
+
+=====================================  ==========================================
+Check                                  Result
+=====================================  ==========================================
+Scan shift, 33 chains                  passed (4,068 cycles, no chain failed)
+Four-state simulation after reset      passed
+Flat timing at SS, setup               -1,644.3 ps (the ``scan_en`` bound)
+Flat timing at SS, hold                -73.6 ps
+Flat core clock skew at SS             115.6 ps over 64,718 sinks (at most 100)
+Boundary paths at SS                   13 misses, worst ``write_inputs`` of
+                                       slice 7 at -589.1 ps
+=====================================  ==========================================
+
+The flat skew counts every register and SRAM clock pin of the slices, which
+arrive from 695.6 to 790.7 ps, where the flow's figure takes the model's
+latest insertion for each slice, so the two differ (115.6 against 69.6 ps).
+The ``write_inputs`` misses into slices 3, 5 and 7 come from the inbound
+broadcast, whose routes run through the congested gather channel.
+
+The ``signoff`` run of the IR check alone with the regenerated source
+points read 5.59% on VDD and 3.44% on VSS, both at the top's own cells in
+the gather channel (x 347 to 420 um, y about 204 um). That channel lies
+between slice rows, where M5 over the slices is the slices' own, so its
+cells reach the M8 mesh only through the top's M5 straps inside the
+channel. The channel's grid needs its own straps to M8 before the next run.
