@@ -209,6 +209,11 @@ Flat timing at SS, hold                -73.6 ps
 Flat core clock skew at SS             115.6 ps over 64,718 sinks (at most 100)
 Boundary paths at SS                   13 misses, worst ``write_inputs`` of
                                        slice 7 at -589.1 ps
+Flat timing at FF, setup / hold        -764.7 ps / -76.1 ps
+Flat core clock skew at FF             109.8 ps over 64,718 sinks
+SLVT share, top                        0.3% (100 of 39,779 cells), passed
+Channels between slices                widest 9.72 um (at most 10), passed
+IR split, slice plus top               5.82% on the worst rail (at most 3%)
 =====================================  ==========================================
 
 The flat skew counts every register and SRAM clock pin of the slices, which
@@ -217,8 +222,9 @@ latest insertion for each slice, so the two differ (115.6 against 69.6 ps).
 The ``write_inputs`` misses into slices 3, 5 and 7 come from the inbound
 broadcast, whose routes run through the congested gather channel.
 
-The ``signoff`` run of the IR check alone with the regenerated source
-points read 5.59% on VDD and 3.44% on VSS, both at the top's own cells in
+The IR split adds the slice's worst rail (0.23%) to the top's, which came
+from a ``signoff`` run of the IR check alone with the regenerated source
+points. That run read 5.59% on VDD and 3.44% on VSS, both at the top's own cells in
 the gather channel (x 347 to 420 um, y about 204 um). That channel lies
 between slice rows, where M5 over the slices is the slices' own, so its
 cells reach the M8 mesh only through the top's M5 straps inside the

@@ -84,6 +84,8 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Slice utilization | 52% | 54% placed (flow report); 57.05% in the final database (own check, missed) | slice runs 22 and 23e |
 | Slice setup at placement | within about 5% of the period (-59 ps) | 0.0 ps on global-route parasitics | slice runs 20 and 22 |
 | SLVT share, slice | at most 28% of cells | 0.5% (140 of 28,366 cells) after the swap ECO (own check) | slice run 23e |
+| SLVT share, top | at most 28% of cells | 0.3% (100 of 39,779 cells) (own check) | top run 25 |
+| Channels between slices | at most 10 um | widest 9.72 um (own check) | top run 25 |
 | Slice after the clock tree | no negative slack | -51.5 ps setup, -36.3 ps hold before repair (placement estimate); +20.1 ps setup at SS alone and +4.3 ps hold at FF alone after repair on global-route parasitics, no overflow | slice run 23, `runs/slice_run23.rst` |
 | Slice routing | no DRC error | run 23: 232 detailed-route violations after 16 iterations, within x 70 to 100 um, y 70 to 90 um (run 22: 77); LVS 35 shorts from them (run 22: 23); run 23r the same | slice runs 22, 23 and 23r, `runs/slice_run23.rst`, `runs/slice_run24.rst` |
 | Slice timing, routed | no negative slack | run 23: -46.4 ps setup at SS on extracted routes, -6.6 ps after the swap ECO (98 cells to SLVT), +3.5 ps hold, in the flow's report; `signoff` slack passed at SS and FF in both modes | slice run 23e, `runs/slice_run23.rst`, commit 65fa603 |
@@ -91,7 +93,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top setup at placement | within about 5% of the period (-59 ps) | +28.2 ps, hold +8.5 ps (ideal clocks) | top run 25, `runs/top_run25.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
 | Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF | top run 25, `runs/top_run25.rst` |
-| Static IR drop, top grid | 2.5% per rail for the top | 1.57% VDD, 1.33% VSS (estimate: TT, 227 mW assumed) | top grid analysis, `runs/top_grid.rst` |
+| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top run 25, `runs/top_run25.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice runs 23e and 23r, top run 25, `signoff` (slack), commits 65fa603, 23e5ed9 and 7de746b |
 | Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed) | top run 25, `runs/top_run25.rst` |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), LVS 133 shorts, routing the router's violations, equivalence and RTL failed on the stitched slice scan inputs | slice runs 23e and 23r, top run 25, `signoff`, commits 65fa603, 23e5ed9 and 7de746b |
