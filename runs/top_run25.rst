@@ -119,8 +119,8 @@ the same pattern:
 
 The router's first count (65,087) is no lower than run 23b's (61,804), so
 relieving M6 alone did not make the top routable. The global route ran with
-no layer adjustment, so its capacity on M2 to M4 among the hub's cells is
-optimistic, and it still ended with 576 overflow on those layers. The next
+no layer adjustment, so its capacity on M2 to M4 among the cells of the
+gather channel is optimistic, and it still ended with 576 overflow on those layers. The next
 run needs an adjustment on the lower layers, as the slice has, and a global
 route with no overflow before the detailed route.
 

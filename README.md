@@ -48,10 +48,12 @@ one core period, so the bound is back at 1,176 ps and the enable still
 needs a distribution of its own. On the routes the top misses setup by
 135 ps and hold by 37 ps, since repair on the routes stayed off. Its detailed
 route ended its five rounds at 33,634 violations, mostly shorts and
-end-of-line rules on M2 to M4 among the hub's cells, so the top's routed
+end-of-line rules on M2 to M4 in the gather channel and at the notch's
+inner corner, so the top's routed
 database is far from clean. On its extraction the core skew across the
-hierarchy is 69.6 ps at SS and 98.3 ps at FF, core setup -291.9 ps, hold
--59.0 ps and the `scan_en` bound -1.6 ns. Its GDS is streamed with the
+hierarchy is 69.6 ps at SS and 98.3 ps at FF in the flow's report (115.6
+and 109.8 ps in the flat check over every slice register and SRAM), core
+setup -291.9 ps, hold -59.0 ps and the `scan_en` bound -1.6 ns. Its GDS is streamed with the
 slices merged. The first whole `signoff` run of the top passed 16 checks
 (placement, grid, crossings, power, gate-level simulation, constraints,
 coverage and mutants among them) and failed routing, LVS (133 shorts),
