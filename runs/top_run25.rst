@@ -229,3 +229,19 @@ the gather channel (x 347 to 420 um, y about 204 um). That channel lies
 between slice rows, where M5 over the slices is the slices' own, so its
 cells reach the M8 mesh only through the top's M5 straps inside the
 channel. The channel's grid needs its own straps to M8 before the next run.
+
+9 Next steps
+============
+
+The gather channel between the right-hand slice rows is where the top now
+fails. It holds the router's violations, the worst IR drop, the boundary
+misses of the inbound broadcast and the clock slew misses. Its grid needs
+straps of its own up to M8, and its cells need room: a lower placement
+density or a wider channel within the 10 um limit, and a global route with
+an adjustment on M2 to M4 that ends with no overflow before the detailed
+route. Repair on the routes can run again now that the tree is balanced on
+them. ``scan_en`` needs a buffer tree laid out like a clock trunk to meet
+one core period. The via stacks onto the slices raised the grid's own drop
+estimate by about 0.6 points, so their row count must be set against IR
+drop. The top's views must come from the routed slice, by ``make``, so that
+the abstract that signoff compares is the one the layout used.
