@@ -151,13 +151,13 @@ further.
 ==========================
 
 The first whole ``signoff`` run of the top (commit 7de746b's configuration,
-ten jobs) read run 25's final database and GDS with the slice's final views.
-The checks that had finished when this was written:
+ten jobs, 73 minutes) read run 25's final database and GDS with the slice's
+final views. Its verdict was FAIL with 17 checks passed:
 
 .. code-block:: text
 
    PASS  lock placement size design grid coverage bench crossings parasitics
-         corners gatesim power exceptions sdc constrained mutants
+         corners gatesim power exceptions sdc constrained mutants goals
    FAIL  structure    4 of 6    ahb_hresp constant; ahb_haddr[1:0], ahb_hsize, ahb_htrans[0] unread
    FAIL  macros       6 of 7    lef/wcb_slice: 9 differences from the LEF the layout was made with
    FAIL  equiv        5 of 6    32 of 5184 macro inputs differ: the slices' scan_in pins
@@ -168,6 +168,10 @@ The checks that had finished when this was written:
    FAIL  clocks       14 of 16  clock slew at TT 283.8 ps on 28 pins (at most 60)
    FAIL  routing      4 of 40   the router's violations, most in x 320 to 445 um, y 150 to 207 um
    FAIL  lvs          6 of 7    133 shorts, VDD to VSS among them
+   FAIL  drc          3 of 24   21 rules on M3 to M7 and V3 to V7 (1,300 M4.S.2, 431 V4 spacing)
+   OPEN  levels                 the slice's own run is OPEN
+   ERROR record                 runs/signoff.csv has no row for wcb_top
+   PASS  goals
 
 Most of the router's violations lie in the gather channel and at the inner
 corner of the notch, where the inbound broadcast crosses into the right

@@ -54,11 +54,12 @@ database is far from clean. On its extraction the core skew across the
 hierarchy is 69.6 ps at SS and 98.3 ps at FF in the flow's report (115.6
 and 109.8 ps in the flat check over every slice register and SRAM), core
 setup -291.9 ps, hold -59.0 ps and the `scan_en` bound -1.6 ns. Its GDS is streamed with the
-slices merged. The first whole `signoff` run of the top passed 16 checks
-(placement, grid, crossings, power, gate-level simulation, constraints,
-coverage and mutants among them) and failed routing, LVS (133 shorts),
-slack, slew, clock slew and IR drop, mostly from the router's violations in
-the gather channel, and the macro view, equivalence and RTL checks on the
+slices merged. The first whole `signoff` run of the top (73 minutes on ten
+jobs) passed 17 checks (placement, grid, crossings, power, gate-level
+simulation, constraints, coverage and mutants among them) and failed
+routing, DRC (21 rules on M3 to M7), LVS (133 shorts), slack, slew, clock
+slew and IR drop, mostly from the router's violations in the gather
+channel, and the macro view, equivalence and RTL checks on the
 hand run's slice abstract and the stitched slice scan inputs
 (`runs/top_run25.rst`, `signoff/pending`).
 
@@ -98,7 +99,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top run 25, `runs/top_run25.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice: passed in both modes at SS and FF; top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice runs 23e and 23r, top run 25, `signoff` (slack), commits 65fa603, 23e5ed9 and 7de746b |
 | Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed) | top run 25, `runs/top_run25.rst` |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), LVS 133 shorts, routing the router's violations, equivalence and RTL failed on the stitched slice scan inputs | slice runs 23e and 23r, top run 25, `signoff`, commits 65fa603, 23e5ed9 and 7de746b |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice: power, IR drop, DRC, equivalence, crossings, clocks and electrical passed; LVS 35 shorts and routing 232 markers from the router's violations; top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations, equivalence and RTL failed on the stitched slice scan inputs | slice runs 23e and 23r, top run 25, `signoff`, commits 65fa603, 23e5ed9 and 7de746b |
 
 ## Using the repository
 
