@@ -3,13 +3,15 @@ Top run 25: via stacks over the slices, clock balance
 =====================================================
 
 Run 25 is the top flow from synthesis in ``build/wcb_top``, built on a new
-machine together with the slice (slice run 23 rebuilt, ``runs/slice_run24.rst``).
+machine together with the slice (slice run 23r, ``runs/slice_run24.rst``).
 Synthesis to scan ran through ``make`` at commit ea180d4 on four threads,
 with the views of the placed slice. The clock tree, global and detailed
-routing and the final stage were run by hand with the same stage scripts
-(commit 23e5ed9) and the views of the slice's tree repaired on global
-routes (``SLICE_VIEW_STAGE=grt_ff``), so that the top's tree could start
-before the slice was routed. Those views are estimates.
+routing were run by hand with the same stage scripts (commit 23e5ed9) and
+the views of the slice's tree repaired on global routes
+(``SLICE_VIEW_STAGE=grt_ff``), so that the top's tree could start before
+the slice was routed. Those views are estimates. The final stage ran the
+same way after the ``scan_en`` bound had returned to one core period
+(commit 8721b9c), and the stream merged the routed slice's GDS.
 
 1 M6 over the slices
 ====================
