@@ -690,6 +690,12 @@ slices, since the bound into the fabric domain would then be missed before
 any wire. In function it is an asynchronous input, like the resets, bounded
 by one core period from the port with no hold check. It must be 0 there.
 
+The core domain's enable is distributed as a tree of its own, built after
+stitching. Its loads are halved by location until a group holds at most 24
+pins, each group gets a BUFx4 at its centre, and the buffers are grouped by
+eight under BUFx12 buffers up to the port. The fabric domain's flops and
+gates take a branch of their own from a buffer at the port.
+
 11 Power
 ========
 

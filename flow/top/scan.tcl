@@ -398,6 +398,85 @@ foreach load $fabric_loads {
 }
 puts "scan enable: [llength $fabric_loads] fabric loads on a branch of their own"
 
+# =============================================================================
+# Scan enable tree of the core domain
+# =============================================================================
+# scan_en must reach about 5,600 pins across the die within one core period
+# in function. Repair buffered it net by net and left it 270 ps over in run
+# 24, so it gets a tree of its own first. The loads are halved by location
+# until a group has at most the leaf fanout, each group gets a buffer at its
+# centre, and the buffers are grouped the same way up to the port.
+set enable_leaf_fanout   24
+set enable_branch_fanout 8
+set enable_leaf_master   [$db findMaster BUFx4_ASAP7_75t_L]
+set enable_branch_master [$db findMaster BUFx12_ASAP7_75t_L]
+
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend loads [list $iterm $x $y]
+}
+
+set level  0
+set fanout $enable_leaf_fanout
+set master $enable_leaf_master
+set tree_buffers 0
+while {[llength $loads] > $enable_branch_fanout} {
+    set parents {}
+    set index 0
+    foreach group [split_groups $loads $fanout] {
+        set name "scan_enable_tree_${level}_$index"
+        set net  [odb::dbNet_create $block $name]
+        set tree_buffer [odb::dbInst_create $block $master $name]
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item iterm x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $net
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $tree_buffer setLocation $x $y
+        $tree_buffer setPlacementStatus PLACED
+        [$tree_buffer findITerm Y] connect $net
+        lappend parents [list [$tree_buffer findITerm A] $x $y]
+        incr index
+        incr tree_buffers
+    }
+    puts "scan enable tree level $level: $index buffers of [$master getName]"
+    set loads  $parents
+    set fanout $enable_branch_fanout
+    set master $enable_branch_master
+    incr level
+}
+foreach item $loads {
+    [lindex $item 0] connect $scan_enable
+}
+puts "scan enable: $tree_buffers tree buffers, [llength $loads] driven from the port"
+
 global_connect
 detailed_placement
 check_placement -verbose
