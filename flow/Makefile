@@ -72,7 +72,7 @@ $(SLICE)/kit.sha: $(KIT_FILES) FORCE
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-$(SLICE)/synth.sha: $(SLICE_RTL) flow/slice/synth.tcl flow/common/platform.tcl $(SLICE)/kit.sha FORCE
+$(SLICE)/synth.sha: $(SLICE_RTL) flow/slice/synth.tcl flow/slice/settings.tcl flow/common/platform.tcl $(SLICE)/kit.sha FORCE
 	$(call write_stamp,$(SLICE_RTL))
 
 $(SLICE)/synth.v: $(SLICE)/synth.sha

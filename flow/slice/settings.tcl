@@ -4,6 +4,16 @@
 # =============================================================================
 
 # =============================================================================
+# Synthesis
+# =============================================================================
+# AND-OR gates with five or more inputs are left out of mapping. Where they
+# packed densely among the age and dependency logic, the router stalled at
+# 232 violations in run 23, and these four masters touched 136 of them. The
+# router cannot reach their inner pins past the neighbouring cells.
+set pin_access_dont_use    {AO221x1_ASAP7* AO221x2_ASAP7* AO222x2_ASAP7* AO32x1_ASAP7* AO32x2_ASAP7* OA222x2_ASAP7*}
+lappend dont_use_cells     {*}$pin_access_dont_use
+
+# =============================================================================
 # Floorplan
 # =============================================================================
 # The die height is 0.024 um above a multiple of 0.096 um, so the clock pin

@@ -4,6 +4,7 @@
 # =============================================================================
 
 source flow/common/platform.tcl
+source flow/slice/settings.tcl
 
 set build     $::env(BUILD_DIR)
 set period_ps 1176
