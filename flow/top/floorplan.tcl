@@ -226,7 +226,8 @@ tapcell \
     -tapcell_master $tap_cell \
     -endcap_master $tap_cell \
     -halo_width_x $macro_halo \
-    -halo_width_y $macro_halo
+    -halo_width_y $macro_halo \
+    -row_min_width $min_row_width
 
 # -----------------------------------------------------------------------------
 # Pins

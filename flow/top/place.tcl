@@ -27,7 +27,12 @@ check_top_constraints $asynchronous_inputs
 # every fence and diverges (GPL-0305), and a fence that takes in the notch
 # did not converge with timing and routability on. The pins and the slices'
 # bus edges pull the units into the hub, the channels and the release strip.
-global_placement -density $place_density -timing_driven -routability_driven
+# The routability loop stops once the weighted congestion is down to 1.2.
+# With the one-row halo it went on for 15 rounds to 1.11 and, after it
+# reverted to its best snapshot, the placement diverged twice (HPWL from
+# 1.2e6 to 1.5e7 um), where run 25 had ended at 1.13.
+global_placement -density $place_density -timing_driven -routability_driven \
+    -routability_target_rc_metric 1.2
 
 # -----------------------------------------------------------------------------
 # Merge-enable lookup beside the port

@@ -12,9 +12,17 @@ set margin        5.0
 set channel_width 10.0
 set release_strip 15.0
 
-# Rows stand this far inside the outline, and cells this far from a slice
+# Rows stand this far inside the outline, and cells this far from a slice.
+# A halo of one row leaves the gather channel 8.6 um of rows, where 2 um
+# left 5.8 um, and the gather's cells there stood at 47 to 72% of the row
+# area in run 25 (router violations on M2 to M4).
 set core_inset    0.54
-set macro_halo    2.0
+set macro_halo    0.54
+
+# Rows narrower than this are dropped: the 2.8 um strip between the notch
+# and slices 4 and 6, and the margin left of slice 0. Wires from the hub
+# down that strip overflowed in run 25, and cells there only add to it.
+set min_row_width 5.0
 set tap_distance  25
 
 # Pins on M4 (vertical edges) and M5 (horizontal edges), 0.24 um deep
@@ -34,8 +42,13 @@ set asynchronous_inputs {core_rst_n fabric_rst_n scan_en}
 set mesh_width    1.6
 set mesh_pitch    10.0
 
-# M5 straps in the top's own cell areas
-set strap_width   0.12
+# M5 straps in the top's own cell areas. In the gather channel an M8 strap
+# of each rail runs along one row edge, so a channel row 5 um from it is fed
+# along 5 um of M5. Straps of 0.12 um dropped up to 37 mV there under the
+# workload in run 25. Straps 2.7 um apart, with four times the via stacks
+# onto M8, made the global placer's congestion estimate diverge, so the
+# straps are widened to the width table's 0.312 um instead.
+set strap_width   0.312
 set strap_pitch   10.8
 set strap_offset  2.0
 
@@ -98,10 +111,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set estimate_iterations  3
 set grt_iterations       10
 
-# On the routes of run 22's tree the core skew across the hierarchy read
-# 363 ps against 101 ps on the clock stage's estimate, and setup -561 ps.
-# Repair against that tree is wasted until the tree is balanced on route
-# parasitics, so the first routed pass leaves it out.
+# Repair on the global routes stays off. In run 26 the estimate after its
+# incremental route stopped the stage (EST-0104, inconsistent parasitics
+# state), and that path has not been made to work yet.
 set repair_on_routes     0
 
 # Last detailed-routing round, counted from 0. The top's first routed pass

@@ -15,8 +15,9 @@ set utilization_tolerance   3.0
 # Keep-outs
 # =============================================================================
 # Slices stand 10 um apart at most, so no slice keeps a full pin channel on
-# its left. The check holds 4 um, the outer margin less the grid steps.
-set min_macro_halo   2.0
+# its left. The check holds 4 um, the outer margin less the grid steps. The
+# halo is one row, so that the channels keep their rows for the gather.
+set min_macro_halo   0.54
 set min_pin_channel  4.0
 
 # =============================================================================
