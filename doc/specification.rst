@@ -483,6 +483,10 @@ Gather channel   321 to 627  199 to 209  arbiter, grant flops, the gathers of
 Release strip    321 to 627  301 to 316  release buffer, the join of the gathers
 ===============  ==========  ==========  ==========================================
 
+Cells stand one row (0.54 um) from a slice, which leaves the gather channel
+8.6 um of rows. The 2.8 um strip between the notch and slices 4 and 6 has
+no rows and is left to wires.
+
 The inbound broadcast leaves the hub, crosses the line x = 316 once and fans
 out in the right half. All four bus edges of slices 2 to 5 face the gather
 channel. Slices 6 and 7 reach it over slices 4 and 5 on M7, and slices 0 and 1
@@ -710,6 +714,11 @@ wcb_top      M1, M2, M5  rails and straps in the top's own cell areas
 wcb_top      M8, M9      meshes over the whole outline, with via stacks from
                          M8 down to the slice straps
 ===========  ==========  ======================================================
+
+The top's M5 straps are 0.312 um wide and 10.8 um apart for each rail. In
+the gather channel one M8 strap of each rail runs along a row edge, so the
+far rows draw their current along 5 um of M5, and straps of 0.12 um dropped
+up to 37 mV there under the workload.
 
 The top is fed through bump footprints, a 16 um pad every 50 um for each rail,
 each feeding the M9 straps that it covers. The outline holds about 60 such
