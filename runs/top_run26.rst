@@ -102,8 +102,11 @@ to 823.9 ps at SS after the tree's repair (skew 117.0 ps, estimate), and
 from 732.5 to 930.5 ps on the global routes, where the slices' flops
 arrived at 821.9 to 841.9 ps. The balance on the routes pads early groups
 only, so the skew across the hierarchy stayed at 198.0 ps at SS (164.6 ps
-at FF), against 65.7 ps in run 25. Which branch is 90 ps late was not found
-in this run.
+at FF), against 65.7 ps in run 25. A probe that routed the clock stage's
+database again (the same ten rounds) found the latest flops to be the
+pending counters in the hub (``u_pending``: counts, nonzero flags and merge
+reports), at 928.9 to 931.7 ps at SS, so a whole group of taps in the hub
+arrives late on the routes, not a single register.
 
 Repair on the routes, enabled in this run, stopped the stage:
 
@@ -129,6 +132,7 @@ density with the new rows was not measured.
 The crossing needs fewer nets or another path. The gather of slices 0 and
 1 could send its line up the channel between slices 1 and 2 to the
 release strip, which has 1,300 free horizontal tracks, rather than along
-the hub. The late clock branch on the routes must be found, since the
-balance cannot slow the other groups by 90 ps within the period. Repair on
+the hub. The hub's clock taps for the pending counters arrive about 90 ps
+after the rest on the routes, which the balance cannot answer by slowing
+every other group, so their trunk must be routed or driven faster. Repair on
 the routes needs the EST-0104 stop understood.
