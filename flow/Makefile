@@ -49,7 +49,7 @@ COMMON_TCL  := flow/common/platform.tcl flow/common/openroad.tcl flow/common/che
 SLICE_TCL   := $(COMMON_TCL) flow/slice/settings.tcl $(SLICE_SDC) /opt/signoff/sdc.tcl $(SLICE)/kit.sha
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-gpl slice-place
-.PHONY: slice-scan slice-cts slice-grt slice-route slice-eco slice-final slice-gds
+.PHONY: slice-scan slice-cts slice-grt slice-route slice-eco slice-fix slice-final slice-gds
 .PHONY: slice-early check-floorplan-slice slice-clean
 
 slice: slice-gds
@@ -63,6 +63,7 @@ slice-cts:       $(SLICE)/cts.odb
 slice-grt:       $(SLICE)/grt.odb
 slice-route:     $(SLICE)/route.odb
 slice-eco:       $(SLICE)/eco.odb
+slice-fix:       $(SLICE)/fix.odb
 slice-final:     $(SLICE)/final.odb
 slice-gds:       $(SLICE)/final.gds
 
@@ -119,7 +120,10 @@ $(SLICE)/route.sha: $(SLICE)/grt_ff.odb flow/slice/route.tcl $(SLICE_TCL) FORCE
 $(SLICE)/eco.sha: $(SLICE)/route.odb flow/slice/extract.tcl flow/slice/eco.tcl flow/slice/reports.tcl $(SLICE_TCL) FORCE
 	$(call write_stamp,$(NUM_THREADS))
 
-$(SLICE)/final.sha: $(SLICE)/eco.odb flow/slice/final.tcl flow/slice/reports.tcl $(SLICE_TCL) FORCE
+$(SLICE)/fix.sha: $(SLICE)/eco.odb flow/slice/fix.tcl $(SLICE_TCL) FORCE
+	$(call write_stamp,$(NUM_THREADS))
+
+$(SLICE)/final.sha: $(SLICE)/fix.odb flow/slice/final.tcl flow/slice/reports.tcl $(SLICE_TCL) FORCE
 	$(call write_stamp,$(NUM_THREADS))
 
 # Repair on global routes, one corner a pass: setup, slew and hold at SS,

@@ -10,7 +10,7 @@ source flow/slice/reports.tcl
 
 set build $::env(BUILD_DIR)
 
-read_db $build/eco.odb
+read_db $build/fix.odb
 read_timing_views {SS FF}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
