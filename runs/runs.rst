@@ -54,6 +54,10 @@ Run  Record                   ENTRIES  Queue    Stage  Parasitics  WNS     TNS  
 23r  slice_run24              33       4        final  X           -6.6    -9        +3.5    0         232    7,655  28,366
 24   slice_run24              33       4        grt    G           +21.7   0         +10.0   0         --     --     28,553
 24   slice_run24              33       4        route  --          --      --        --      0         9,091  --     28,553
+26   slice_run26              33       4        place  P           +2.0    0         +24.0   --        --     --     25,387
+26   slice_run26              33       4        cts    G           +1.2    0         -20.9   --        --     --     28,599
+26   slice_run26              33       4        eco    X           +11.0   0         +20.8   0         2      7,699  29,016
+26   slice_run26              33       4        final  X           +11.0   0         -8.1    0         2      7,699  29,016
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -101,6 +105,10 @@ machine, with the same figures at every stage (``runs/slice_run24.rst``).
 Run 24 padded the AND-OR gates of five inputs or more in detailed placement
 and was stopped in its third router iteration, whose count its route row
 gives.
+
+Run 26 left those AND-OR gates out of mapping (``runs/slice_run26.rst``).
+Its eco row gives hold at SS, where that stage judges it, and its final row
+hold at FF.
 
 2 Top
 =====
@@ -153,6 +161,10 @@ Run  Record                Stage   Parasitics  WNS     TNS       Hold    Overflo
 25   top_run25             cts     G           -16.2   -16       -22.9   yes       --      --       39,684
 25   top_run25             grt     G           -135.0  -8,131    -37.1   1,383     --      --       39,779
 25   top_run25             route   --          --      --        --      1,383     33,634  --       39,779
+26   top_run26             place   P           -12.9   -22       +8.5    --        --      115,161  36,078
+26   top_run26             scan    P           -79.2   -131      -14.0   --        --      --       36,607
+26   top_run26             cts     G           -26.8   -104      -35.8   yes       --      --       39,968
+26   top_run26             grt     G           -200.7  -14,624   -129.2  985       --      --       39,968
 ===  ====================  ======  ==========  ======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -215,3 +227,8 @@ of cuts in the via stacks onto the slices, ``scan_en`` bounded by 7 ns
 (withdrawn afterwards, since ``signoff`` allows at most one core period)
 and the clock balance on the global routes (``runs/top_run25.rst``). Its grt
 row gives the figures after that balance, with no repair on the routes.
+
+Run 26 took the one-row halo, dropped the rows beside the notch, widened the
+top's M5 straps and gave ``scan_en`` a tree of its own, and was stopped at
+global routing (``runs/top_run26.rst``). Its grt row gives the figures on
+the routes before the balance, since repair on the routes stopped the stage.
