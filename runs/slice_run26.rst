@@ -143,9 +143,14 @@ four-state simulation passed on the final netlist.
 ========================
 
 The short's cause is in the clock tree stage, which clusters a register of
-lane 6 with registers of lane 5 across the SRAM. A fix stage that moves
-such a sink, on a clock net left in violation, to a leaf of the same gate
-on its own side was being tried when this record was written. Utilization
+lane 6 with registers of lane 5 across the SRAM. A trial of the fix stage
+moved that one sink, on the clock net left in violation, to a leaf of the
+same gate on its own side (``clknet_2_3__leaf__38739__clone_69_gclk``) and
+routed every net again. That route converged more slowly (18,698, 5,487,
+5,099, 944, 391, 172, 107, 88, 83, 73, 65 and 65 violations after rounds 0
+to 11, on a machine shared with a CI run) and was stopped there, so the
+move was not kept. The fix belongs in the clock tree stage, which should
+not cluster registers of two pin channels across an SRAM. Utilization
 remains over its target (own check). The placed count rose by 706 cells
 with the simpler gates, away from the 24,000 of the specification. The top
 has not yet taken this slice's views.
