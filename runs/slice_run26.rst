@@ -153,4 +153,7 @@ move was not kept. The fix belongs in the clock tree stage, which should
 not cluster registers of two pin channels across an SRAM. Utilization
 remains over its target (own check). The placed count rose by 706 cells
 with the simpler gates, away from the 24,000 of the specification. The top
-has not yet taken this slice's views.
+has not yet taken this slice's views. Their abstract differs from run 23r's
+in the extent of some layers' obstructions (up to 91.049 um high against
+91.589 um), so the top must be placed again on it for the macro check to
+compare the abstract that the layout used.
