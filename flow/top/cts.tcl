@@ -502,7 +502,8 @@ detailed_placement -max_displacement $legalize_reach
 foreach round {1 2} {
     estimate_from_routes
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # Buffer removal would join the two sides of a broadcast crossing again
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     estimate_parasitics -placement
     repair_hold
     detailed_placement -max_displacement $legalize_reach

@@ -71,7 +71,8 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 if {$repair_on_routes} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # Buffer removal would join the two sides of a broadcast crossing again
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     repair_hold
     detailed_placement -max_displacement $legalize_reach
     global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_repair.rpt

@@ -199,13 +199,109 @@ if {$moved_joins < 616} {
 puts "gather joins: $moved_joins gates and [expr {[dict size $join_slots] - $moved_joins}] buffers moved to the slots"
 
 # -----------------------------------------------------------------------------
+# One crossing of the inbound broadcast
+# -----------------------------------------------------------------------------
+# In run 26, 1,277 nets ran from the hub into the right half across x = 318
+# to 324 um, against about 1,200 horizontal tracks within the hub's height,
+# and about 1,100 of them belonged to the 622-bit broadcast, because repair
+# the placer pulled most drivers of the broadcast (the inverters after the
+# IN1 flops) toward their six right-hand slices, so their nets came back to
+# slices 0 and 1, and repair then gave the right-hand slices separate
+# branches. Each bit now gets one buffer at the hub's right end, level with
+# its driver, which takes every slice pin of the right half, and a driver
+# in the right half is moved beside it. The buffers are dont_touch, so that
+# repair buffers the nets on either side but never removes them.
+set die_box     [$block getDieArea]
+set right_slice [$block findInst {gen_slice\[4\].u_slice}]
+set upper_slice [$block findInst {gen_slice\[2\].u_slice}]
+set crossing_x  [[$right_slice getBBox] xMin]
+set buffer_x    [expr {$crossing_x - [ord::microns_to_dbu $crossing_buffer_inset]}]
+set hub_low     [expr {[$die_box yMax] / 2 + [ord::microns_to_dbu $crossing_buffer_inset]}]
+set hub_high    [expr {[[$upper_slice getBBox] yMin] - [ord::microns_to_dbu $crossing_buffer_inset]}]
+set buffer_master [[ord::get_db] findMaster $crossing_buffer]
+
+proc broadcast_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [string match wr_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# The placer's timing-driven rounds already buffered the broadcast. Those
+# buffers are removed, so that each bit is one net again.
+set tree_buffers [dict create]
+foreach net [broadcast_nets] {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        dict set tree_buffers [$inst getName] [get_cells [$inst getName]]
+        set net [[$inst findITerm A] getNet]
+    }
+}
+puts "inbound broadcast: [dict size $tree_buffers] placement buffers removed"
+if {[dict size $tree_buffers]} {
+    remove_buffers {*}[dict values $tree_buffers]
+}
+
+set crossing_buffers 0
+set right_drivers 0
+foreach net [broadcast_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 49 "broadcast net [$net getName] has no driver"
+    }
+    set near {}
+    set far  {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getBBox] xMin] >= $crossing_x} {
+            lappend far $iterm
+        } else {
+            lappend near $iterm
+        }
+    }
+    if {![llength $near] || ![llength $far]} continue
+
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set driver_y [expr {max($hub_low, min($hub_high, $driver_y))}]
+    if {$driver_x >= $crossing_x} {
+        $driver_inst setLocation $buffer_x $driver_y
+        incr right_drivers
+    }
+
+    set name   broadcast_crossing_$crossing_buffers
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $buffer_x $driver_y
+    $buffer setPlacementStatus PLACED
+    incr crossing_buffers
+}
+if {$crossing_buffers < 600} {
+    utl::error FLW 50 "$crossing_buffers broadcast bits cross into the right half from the hub, fewer than 600"
+}
+puts "inbound broadcast: $crossing_buffers crossing buffers, $right_drivers drivers moved from the right half to the hub's end"
+
+# -----------------------------------------------------------------------------
 # Port buffers and electrical repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
@@ -216,7 +312,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # Repair keeps the 25 ps of setup slack that closure holds for the kit update
-repair_timing -setup -setup_margin 25 -max_utilization 70
+repair_timing -setup -setup_margin 25 -max_utilization 70 -skip_buffer_removal
 
 # Buffers that repair puts over the notch or a slice, where there are no
 # rows, need a longer reach than the default: one was left unplaced in the
