@@ -103,6 +103,80 @@ proc hang_stray_clock_sinks {max_distance} {
 set stray_clock_distance 40
 hang_stray_clock_sinks $stray_clock_distance
 
+# In run 26 one leaf net, driven from the pin channel of the lane 5 SRAM,
+# also clocked a lane 6 output register on the far side of that SRAM. Its
+# route went under the SRAM and up over its edge on M5, and the via down to
+# the register landed on the SRAM's M4 supply pin, a short that 16 router
+# rounds did not clear. A register pin whose straight line to its leaf
+# buffer crosses an SRAM is therefore moved to the nearest leaf of the same
+# gate on its own side, when there is one within stray_clock_distance.
+proc crosses_macro {macros x0 y0 x1 y1} {
+  foreach box $macros {
+    lassign $box mx0 my0 mx1 my1
+    if {min($x0, $x1) < $mx0 && max($x0, $x1) > $mx1 && min($y0, $y1) < $my1 && max($y0, $y1) > $my0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hang_sinks_across_macros {max_distance} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {round($max_distance * $units)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_\d+_\d+__leaf_(.*)$} [$net getName] -> root]} continue
+    if {[$net getFirstOutput] eq "NULL"} continue
+    dict lappend leaves $root $net
+  }
+
+  set moved 0
+  set kept 0
+  dict for {root nets} $leaves {
+    foreach net $nets {
+      lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} continue
+        lassign [$inst getLocation] x y
+        if {![crosses_macro $macros $dx $dy $x $y]} continue
+        set best ""
+        set best_distance $limit
+        foreach other $nets {
+          if {$other eq $net} continue
+          lassign [[[$other getFirstOutput] getInst] getLocation] lx ly
+          if {[crosses_macro $macros $lx $ly $x $y]} continue
+          set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+          if {$distance <= $best_distance} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} {
+          incr kept
+          continue
+        }
+        puts [format "clock sink %s moved from %s to %s (%.1f um away)" \
+          [$inst getName] [$net getName] [$best getName] [expr {$best_distance / double($units)}]]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  puts "clock tree: $moved register clock pins moved off leaves across an SRAM, $kept with no leaf on their side"
+}
+hang_sinks_across_macros $stray_clock_distance
+
 # =============================================================================
 # Constraints on the built tree
 # =============================================================================
