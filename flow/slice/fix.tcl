@@ -9,13 +9,14 @@ source flow/slice/settings.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/eco.odb
-read_timing_views FF
+read_timing_views {SS FF}
 set_cell_choices
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_layer_parasitics $signal_layers $clock_layers
-read_spef $build/route.spef
+read_spef -corner SS $build/route.spef
+read_spef -corner FF $build/route.spef
 
 set block [ord::get_db_block]
 
@@ -42,9 +43,11 @@ puts "fix: [dict size $reroute] nets in the router's violations"
 # =============================================================================
 # Hold at FF
 # =============================================================================
-# Hold is repaired with FF alone loaded, as sign-off judges it. Repair on
-# global routes leaves a few endpoints a few ps short once routed (run 26:
-# one SRAM write enable at -8.1 ps).
+# Repair on global routes leaves a few endpoints a few ps short once routed
+# (run 26: one SRAM write enable at -8.1 ps). Hold is repaired with SS
+# loaded beside FF, so that no delay cell takes setup at SS below its
+# margin. With FF alone, run 27 put a 91 ps delay cell on input paths from
+# wr_data, whose setup then failed at sign-off by up to 17 ps.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -54,7 +57,7 @@ foreach inst [$block getInsts] {
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 global_route -start_incremental
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal
 set_dont_use $hold_cells
 
 # Drivers left over the slew limit at SS by the swaps take the next
@@ -134,6 +137,25 @@ foreach net [$block getNets] {
 destroy_wires $routed
 puts "fix: wires of [llength $routed] nets removed for the route"
 
+
+# =============================================================================
+# SRAM edges
+# =============================================================================
+# The router twice left one short where a clock net came down on M5 over an
+# SRAM's right edge and turned onto M4 there, across the end of one of the
+# SRAM's M4 supply stripes, which stop 0.096 um inside the edge (lane 5 in
+# run 26, lane 0 in run 27). M5 is blocked over the last half micron of each
+# SRAM, so that no via lands on those stripe ends.
+set m5 [[ord::get_db_tech] findLayer M5]
+set edge_band [ord::microns_to_dbu 0.5]
+set edge_blocks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $edge_band}] [$box yMin] [$box xMax] [$box yMax]
+  incr edge_blocks
+}
+puts "fix: M5 blocked along the right edge of $edge_blocks SRAMs"
 
 # =============================================================================
 # Detailed route
