@@ -488,7 +488,9 @@ Cells stand one row (0.54 um) from a slice, which leaves the gather channel
 no rows and is left to wires.
 
 The inbound broadcast leaves the hub, crosses the line x = 316 once and fans
-out in the right half. All four bus edges of slices 2 to 5 face the gather
+out in the right half. Each of its 623 bits has one buffer at the hub's
+right end, which drives every slice pin of the right half, and the bit's
+driver stays in the hub. All four bus edges of slices 2 to 5 face the gather
 channel. Slices 6 and 7 reach it over slices 4 and 5 on M7, and slices 0 and 1
 along the hub. The AHB-Lite registers and the fabric side of the crossings are
 placed near the right short edge.
@@ -597,7 +599,10 @@ a register. The S0 input registers therefore load whenever the registered
 ``wr_ready`` is 1, and ``wr_valid`` reaches only the S0 valid flop. Gated by
 the acceptance itself, the enable from the pins missed its setup by 210 ps
 after the first clock tree. The slice's tree is built with M5's wire figures and without wide
-spacing on its root nets, which the slice's routing cannot spare.
+spacing on its root nets, which the slice's routing cannot spare. No leaf
+net of the slice's tree reaches across an SRAM to a register when a leaf of
+the same gate stands on the register's side within 40 um, because such a
+net must pass under the SRAM and back over its edge.
 
 Configuration moves from the fabric to the core domain, and occupancy back,
 each over a four-phase request and acknowledge loop that runs continuously,

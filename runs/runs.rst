@@ -165,6 +165,10 @@ Run  Record                Stage   Parasitics  WNS     TNS       Hold    Overflo
 26   top_run26             scan    P           -79.2   -131      -14.0   --        --      --       36,607
 26   top_run26             cts     G           -26.8   -104      -35.8   yes       --      --       39,968
 26   top_run26             grt     G           -200.7  -14,624   -129.2  985       --      --       39,968
+27   top_run27             place   P           +25.0   0         +8.7    --        --      115,116  34,405
+27   top_run27             scan    P           -77.5   -296      -29.5   --        --      --       35,043
+27   top_run27             cts     G           -121.9  -633      -12.9   yes       --      --       38,387
+27   top_run27             grt     G           -354.3  -16,573   -24.7   3,463     --      --       38,442
 ===  ====================  ======  ==========  ======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -232,3 +236,7 @@ Run 26 took the one-row halo, dropped the rows beside the notch, widened the
 top's M5 straps and gave ``scan_en`` a tree of its own, and was stopped at
 global routing (``runs/top_run26.rst``). Its grt row gives the figures on
 the routes before the balance, since repair on the routes stopped the stage.
+
+Run 27 put one buffer for each inbound broadcast bit at the hub's right end
+and was stopped at global routing (``runs/top_run27.rst``). Its grt row gives
+the figures after the balance on the routes.

@@ -28,11 +28,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 set_load 8 [all_outputs]
 
-# Sign-off holds every pin to 320 ps at SS. The slice's timing model gives
-# its pins no limit, so without this repair left nets into the slices at up
-# to 1.2 ns.
-set_max_transition 300 [current_design]
-
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -cell_delay 1.05

@@ -203,21 +203,30 @@ puts "gather joins: $moved_joins gates and [expr {[dict size $join_slots] - $mov
 # -----------------------------------------------------------------------------
 # In run 26, 1,277 nets ran from the hub into the right half across x = 318
 # to 324 um, against about 1,200 horizontal tracks within the hub's height,
-# and about 1,100 of them belonged to the 622-bit broadcast, because repair
-# the placer pulled most drivers of the broadcast (the inverters after the
-# IN1 flops) toward their six right-hand slices, so their nets came back to
-# slices 0 and 1, and repair then gave the right-hand slices separate
-# branches. Each bit now gets one buffer at the hub's right end, level with
-# its driver, which takes every slice pin of the right half, and a driver
-# in the right half is moved beside it. The buffers are dont_touch, so that
-# repair buffers the nets on either side but never removes them.
+# and about 1,100 of them belonged to the 623-bit broadcast. The placer had
+# pulled most of its drivers toward the six right-hand slices, and repair
+# gave those slices separate branches across the hub's end. Each bit now
+# gets one buffer for every slice pin of the right half, and a driver in the
+# right half is moved back to the hub's end. The buffers are spread along
+# the gather channel from 5 to 80 um past the hub, because with them at the
+# hub's end (run 27) the branches to slices 6 and 7 took the 2.8 um strip
+# beside the notch (864 overflow there), where from the channel they go
+# down over slices 4 and 5 on M7. Timing repair runs without buffer removal
+# from here on, which would join the two sides again. The buffers cannot be
+# dont_touch, because repair_design then stops on the net before them
+# (RSZ-3006).
 set die_box     [$block getDieArea]
 set right_slice [$block findInst {gen_slice\[4\].u_slice}]
 set upper_slice [$block findInst {gen_slice\[2\].u_slice}]
 set crossing_x  [[$right_slice getBBox] xMin]
-set buffer_x    [expr {$crossing_x - [ord::microns_to_dbu $crossing_buffer_inset]}]
-set hub_low     [expr {[$die_box yMax] / 2 + [ord::microns_to_dbu $crossing_buffer_inset]}]
-set hub_high    [expr {[[$upper_slice getBBox] yMin] - [ord::microns_to_dbu $crossing_buffer_inset]}]
+set driver_x    [expr {$crossing_x - [ord::microns_to_dbu $crossing_driver_inset]}]
+set hub_low     [expr {[$die_box yMax] / 2 + [ord::microns_to_dbu $crossing_driver_inset]}]
+set hub_high    [expr {[[$upper_slice getBBox] yMin] - [ord::microns_to_dbu $crossing_driver_inset]}]
+set channel_y0  [expr {[[$right_slice getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+set channel_y1  [expr {[[$upper_slice getBBox] yMin] - [ord::microns_to_dbu 1.0]}]
+lassign $crossing_buffer_span span_start span_end
+set span_x0     [expr {$crossing_x + [ord::microns_to_dbu $span_start]}]
+set span_x1     [expr {$crossing_x + [ord::microns_to_dbu $span_end]}]
 set buffer_master [[ord::get_db] findMaster $crossing_buffer]
 
 proc broadcast_nets {} {
@@ -249,34 +258,44 @@ if {[dict size $tree_buffers]} {
     remove_buffers {*}[dict values $tree_buffers]
 }
 
-set crossing_buffers 0
-set right_drivers 0
-foreach net [broadcast_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+# Bits with slice pins on both sides of the hub's end
+set crossing_nets {}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [broadcast_nets]] {
+    if {[$net getFirstOutput] eq "NULL"} {
         utl::error FLW 49 "broadcast net [$net getName] has no driver"
     }
-    set near {}
+    set near 0
     set far  {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[[[$iterm getInst] getBBox] xMin] >= $crossing_x} {
             lappend far $iterm
         } else {
-            lappend near $iterm
+            incr near
         }
     }
-    if {![llength $near] || ![llength $far]} continue
+    if {$near && [llength $far]} {
+        lappend crossing_nets [list $net $far]
+    }
+}
+set count [llength $crossing_nets]
+if {$count < 600} {
+    utl::error FLW 50 "$count broadcast bits cross into the right half from the hub, fewer than 600"
+}
 
-    set driver_inst [$driver getInst]
-    lassign [$driver_inst getLocation] driver_x driver_y
-    set driver_y [expr {max($hub_low, min($hub_high, $driver_y))}]
-    if {$driver_x >= $crossing_x} {
-        $driver_inst setLocation $buffer_x $driver_y
+set rows [expr {max(1, ($channel_y1 - $channel_y0) / [ord::microns_to_dbu 1.0])}]
+set index 0
+set right_drivers 0
+foreach entry $crossing_nets {
+    lassign $entry net far
+    set driver_inst [[$net getFirstOutput] getInst]
+    lassign [$driver_inst getLocation] x y
+    if {$x >= $crossing_x} {
+        $driver_inst setLocation $driver_x [expr {max($hub_low, min($hub_high, $y))}]
         incr right_drivers
     }
 
-    set name   broadcast_crossing_$crossing_buffers
+    set name   broadcast_crossing_$index
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set output [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $net
@@ -285,18 +304,22 @@ foreach net [broadcast_nets] {
         $iterm disconnect
         $iterm connect $output
     }
-    $buffer setLocation $buffer_x $driver_y
+    set x [expr {$span_x0 + ($span_x1 - $span_x0) * $index / $count}]
+    set y [expr {$channel_y0 + ($channel_y1 - $channel_y0) * ($index % $rows) / $rows}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    incr crossing_buffers
+    incr index
 }
-if {$crossing_buffers < 600} {
-    utl::error FLW 50 "$crossing_buffers broadcast bits cross into the right half from the hub, fewer than 600"
-}
-puts "inbound broadcast: $crossing_buffers crossing buffers, $right_drivers drivers moved from the right half to the hub's end"
+puts "inbound broadcast: $count crossing buffers in the gather channel, $right_drivers drivers moved from the right half to the hub's end"
 
 # -----------------------------------------------------------------------------
 # Port buffers and electrical repair
 # -----------------------------------------------------------------------------
+# The slice's timing model gives its pins no transition limit, and in run 27
+# a broadcast net reached slice 7 with a 1.23 ns slew that repair never saw.
+# Repair works to sign-off's limit less a margin. In the constraints, the
+# limit made the placer's timing-driven rounds diverge (run 28).
+set_max_transition 300 [current_design]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

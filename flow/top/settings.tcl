@@ -66,10 +66,12 @@ set place_density 0.60
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
 
-# Buffer of each inbound broadcast bit at the hub's right end, and its
-# distance inside the hub's edges (um)
+# Buffer of each inbound broadcast bit, spread along the gather channel
+# this far past the hub's end (um), and the distance inside the hub's edges
+# at which a broadcast driver from the right half is put (um)
 set crossing_buffer        BUFx6f_ASAP7_75t_L
-set crossing_buffer_inset  3.0
+set crossing_buffer_span   {5.0 80.0}
+set crossing_driver_inset  3.0
 
 # Buffers that repair puts on nets across the notch or a slice, where there
 # are no rows, are legalized up to this far (um, x and y)
