@@ -14,15 +14,17 @@ set build $::env(BUILD_DIR)
 # LVT and SLVT cells share their outline and pins, so a swap needs no new
 # placement or routing. Detailed routing on this database rerouted every net
 # (over 500,000 violations in its first pass), so nothing here adds a cell.
+# The parasitics come before the constraints, so that the port budgets'
+# reference register is chosen from routed clock arrivals, as sign-off does
 read_db $build/route.odb
 read_timing_views SS
 set_cell_choices
+set_layer_parasitics $signal_layers $clock_layers
+read_spef $build/route.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-set_layer_parasitics $signal_layers $clock_layers
 
-read_spef $build/route.spef
 report_slice "routed, before swaps"
 
 # =============================================================================

@@ -12,9 +12,6 @@ set build $::env(BUILD_DIR)
 
 read_db $build/fix.odb
 read_timing_views {SS FF}
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # =============================================================================
 # Hand-off files
@@ -25,7 +22,6 @@ set_propagated_clock [all_clocks]
 write_db      $build/final.odb
 write_verilog $build/final.v
 write_def     $build/final.def
-write_sdc     $build/final.sdc
 
 # =============================================================================
 # Extraction
@@ -42,6 +38,14 @@ file copy -force $build/final_SS.spef $build/final_FF.spef
 # hold a few ps off
 read_spef -corner SS $build/final_SS.spef
 read_spef -corner FF $build/final_FF.spef
+
+# The constraints follow the parasitics, so that the port budgets'
+# reference register is chosen from the extracted clock arrivals, as
+# sign-off chooses it
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_sdc $build/final.sdc
 
 # =============================================================================
 # Reports

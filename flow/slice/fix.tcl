@@ -8,15 +8,20 @@ source flow/slice/settings.tcl
 
 set build $::env(BUILD_DIR)
 
+# The parasitics come before the constraints, because the port budgets'
+# reference register is chosen from the clock arrivals when the constraints
+# are read. Read the other way round, the choice rested on arrivals without
+# wires, 13 ps earlier than sign-off's, and the fix stage of run 27 saw the
+# input paths from wr_data 13 ps better than sign-off did.
 read_db $build/eco.odb
 read_timing_views {SS FF}
 set_cell_choices
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 set_layer_parasitics $signal_layers $clock_layers
 read_spef -corner SS $build/route.spef
 read_spef -corner FF $build/route.spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -46,8 +51,8 @@ puts "fix: [dict size $reroute] nets in the router's violations"
 # Repair on global routes leaves a few endpoints a few ps short once routed
 # (run 26: one SRAM write enable at -8.1 ps). Hold is repaired with SS
 # loaded beside FF, so that no delay cell takes setup at SS below its
-# margin. With FF alone, run 27 put a 91 ps delay cell on input paths from
-# wr_data, whose setup then failed at sign-off by up to 17 ps.
+# margin. Run 27 put a 91 ps delay cell on input paths from wr_data, whose
+# setup then failed at sign-off by up to 17 ps.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
