@@ -123,7 +123,7 @@ $(SLICE)/eco.sha: $(SLICE)/route.odb flow/slice/extract.tcl flow/slice/eco.tcl f
 $(SLICE)/fix.sha: $(SLICE)/eco.odb flow/slice/fix.tcl $(SLICE_TCL) FORCE
 	$(call write_stamp,$(NUM_THREADS))
 
-$(SLICE)/final.sha: $(SLICE)/fix.odb flow/slice/final.tcl flow/slice/reports.tcl $(SLICE_TCL) FORCE
+$(SLICE)/final.sha: $(SLICE)/fix.odb flow/slice/final.tcl flow/slice/trim.tcl flow/slice/reports.tcl $(SLICE_TCL) FORCE
 	$(call write_stamp,$(NUM_THREADS))
 
 # Repair on global routes, one corner a pass: setup, slew and hold at SS,
@@ -139,6 +139,13 @@ $(SLICE)/eco.odb: $(SLICE)/eco.sha
 	$(SLICE_ENV) EXTRACT_INPUT=route $(TIMED) $(OPENROAD) flow/slice/extract.tcl 2>&1 | tee $(SLICE)/extract.log > /dev/null
 	$(SLICE_ENV) $(TIMED) $(OPENROAD) flow/slice/eco.tcl 2>&1 | tee $(SLICE)/eco.log > /dev/null
 	@tail -n 1 $(SLICE)/eco.log
+
+# Extraction, then the setup trim on the extracted parasitics in a session
+# without extraction, which keeps the router's patches
+$(SLICE)/final.odb: $(SLICE)/final.sha
+	$(SLICE_ENV) $(TIMED) $(OPENROAD) flow/slice/final.tcl 2>&1 | tee $(SLICE)/final.log > /dev/null
+	$(SLICE_ENV) $(TIMED) $(OPENROAD) flow/slice/trim.tcl 2>&1 | tee $(SLICE)/trim.log > /dev/null
+	@tail -n 1 $(SLICE)/trim.log
 
 $(SLICE)/%.odb: $(SLICE)/%.sha
 	$(SLICE_ENV) $(TIMED) $(OPENROAD) flow/slice/$*.tcl 2>&1 | tee $(SLICE)/$*.log > /dev/null
