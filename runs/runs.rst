@@ -58,6 +58,10 @@ Run  Record                   ENTRIES  Queue    Stage  Parasitics  WNS     TNS  
 26   slice_run26              33       4        cts    G           +1.2    0         -20.9   --        --     --     28,599
 26   slice_run26              33       4        eco    X           +11.0   0         +20.8   0         2      7,699  29,016
 26   slice_run26              33       4        final  X           +11.0   0         -8.1    0         2      7,699  29,016
+27   slice_run27              33       4        cts    G           +0.9    0         -23.3   --        --     --     28,593
+27   slice_run27              33       4        route  --          --      --        --      0         3      --     29,150
+27   slice_run27              33       4        final  X           -3.7    -9        +6.0    0         0      7,724  29,278
+27   slice_run27              33       4        final  X           +5.7    0         +9.2    0         0      7,715  29,195
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -109,6 +113,14 @@ gives.
 Run 26 left those AND-OR gates out of mapping (``runs/slice_run26.rst``).
 Its eco row gives hold at SS, where that stage judges it, and its final row
 hold at FF.
+
+Run 27 took run 26's scan database through the clock stage with the sinks
+across an SRAM moved, and through a fix stage with M5 blocked over each
+SRAM's right edge (``runs/slice_run27.rst``). Its first final row is the
+first fix, whose hold repair saw FF alone (sign-off: setup -17.0 ps); the
+second is the fix with SS loaded and the parasitics read before the
+constraints, after the setup trim. That database passed the whole
+``signoff`` run.
 
 2 Top
 =====

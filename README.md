@@ -11,7 +11,7 @@ notched 2:1 outline.
 
 ![Routed slice](runs/wcb_slice_route.png)
 
-The routed slice (run 26): eight data SRAMs along the bus edge with their
+The routed slice (run 27): eight data SRAMs along the bus edge with their
 pin channels, the two mask copies at the far edge behind data SRAMs 0 and
 7, flops in dark blue and logic in light blue.
 
@@ -24,21 +24,24 @@ edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol
-models and both levels through placement are in place.
+The design is **not signed off**. The slice has passed its own whole
+`signoff` run; the top has not, and the slice's utilization misses its
+target.
 
-The slice (run 26, `runs/slice_run26.rst`) routes to one short. With the
-AND-OR gates of five inputs or more left out of mapping, the router's
-stall among the age and dependency logic went from 232 violations to none,
-and its route took 52 minutes instead of 138. A fix stage on the routed
-database repairs hold at FF, upsizes the drivers that the slew swaps cannot
-mend and routes every net again, and the ECO stage speeds the clock
-branch of late port registers. Its whole `signoff` run passed 24 checks,
-slack at SS and FF in both modes, clocks, electrical, power, IR drop,
-equivalence, crossings, the testbench on the netlist, coverage and mutants
-among them. Routing, LVS and DRC fail on one short on M4 between an SRAM
-clock gate's leaf net and the lane 5 SRAM, where that leaf also clocks one
-register on the SRAM's far side. The utilization is 57.4% against 52%.
+The slice (run 27, `runs/slice_run27.rst`) gave **SIGNOFF PASS** for
+`wcb_slice` (27 checks, setup +5.6 ps at SS and hold +9.2 ps at FF in the
+functional mode). Its last short went with two changes: the clock stage no
+longer leaves a register on a leaf buffer across an SRAM when a leaf of the
+same gate stands on its side, and the fix stage blocks M5 over each SRAM's
+right edge, where the router had twice come down onto the end of an SRAM
+supply stripe. The ECO, fix and final stages read the parasitics before the
+constraints, so that the port budgets' reference register is the one that
+sign-off chooses, and a trim in the final stage moves 29 cells on nearly
+failing input paths to SLVT without touching a wire. The project's scan
+shift, four-state simulation and SLVT share pass on it. The utilization is
+57.50% against 52% (own check, missed): the top's outline fixes the slice's
+size, and the clock tree, hold repair and the simpler gates brought the
+cells to 5,289 um2.
 
 The top's last routed database is still run 25's (`runs/top_run25.rst`):
 33,634 router violations, mostly in the gather channel and where the hub
@@ -74,24 +77,24 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Data-then-flag throughput | recorded | 676.2 writes per 1,000 cycles | testbench `+test=flagged`, commit 110e42e |
 | Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=strong`, commit 110e42e |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passed; 30 of 30 mutants, 20 of 20 in control logic | `signoff --only mutants`, commit 2b498cb |
-| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice runs 23e, 23r and 26, `signoff` (gatesim), commits 65fa603, 23e5ed9 and 9e8d95c |
-| Slice size | about 24,000 cells and 10 macros | 25,387 placed cells with scan, 10 macros (ENTRIES = 33), with the AND-OR gates of five inputs or more left out of mapping (run 23r: 24,681); 28,599 after the tree and its repair, 29,061 in the final database | slice run 26, commit 57108dc |
-| Slice utilization | 52% | 57.42% in the final database (own check, missed; run 23r: 57.05%) | slice run 26 |
+| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice runs 23e, 23r, 26 and 27, `signoff` (gatesim), commits 65fa603, 23e5ed9, 9e8d95c and 4744cc3 |
+| Slice size | about 24,000 cells and 10 macros | 25,387 placed cells with scan, 10 macros (ENTRIES = 33), with the AND-OR gates of five inputs or more left out of mapping (run 23r: 24,681); 28,593 after the tree and its repair, 29,195 in the final database | slice runs 26 and 27, commits 57108dc and 4744cc3 |
+| Slice utilization | 52% | 57.50% in the final database (own check, missed; run 26: 57.42%) | slice run 27 |
 | Slice setup at placement | within about 5% of the period (-59 ps) | 0.0 ps on global-route parasitics | slice runs 20 and 22 |
-| SLVT share, slice | at most 28% of cells | 0.9% (253 of 29,061 cells) after the swap ECO (own check) | slice run 26 |
+| SLVT share, slice | at most 28% of cells | 1.0% (287 of 29,195 cells) after the swaps and the trim (own check) | slice run 27 |
 | SLVT share, top | at most 28% of cells | 0.3% (100 of 39,779 cells) (own check) | top run 25 |
 | Channels between slices | at most 10 um | widest 9.72 um (own check) | top run 25 |
-| Slice after the clock tree | no negative slack | +1.2 ps setup on global-route parasitics after repair, no overflow | slice run 26, `runs/slice_run26.rst` |
-| Slice routing | no DRC error | run 26: 2 detailed-route violations after 16 rounds in the route stage and again in the fix stage, one M4 short beside the lane 5 SRAM (run 23r: 232); `signoff`: routing, LVS (1 short) and DRC (1 M4.AUX.3) on it | slice run 26, `runs/slice_run26.rst`, commit 9e8d95c |
-| Slice timing, routed | no negative slack | run 26: +10.0 ps setup at SS and +8.4 ps hold at FF on the extraction (flow report); `signoff` slack, clocks (port-register spread) and electrical passed in both modes | slice run 26, `runs/slice_run26.rst`, commit 9e8d95c |
+| Slice after the clock tree | no negative slack | +0.9 ps setup on global-route parasitics after repair, no overflow | slice run 27, `runs/slice_run27.rst` |
+| Slice routing | no DRC error | run 27: 3 detailed-route violations after the route stage and 0 after the fix stage; `signoff` routing, LVS and DRC passed (run 26: one M4 short) | slice run 27, `runs/slice_run27.rst`, commit 4744cc3 |
+| Slice timing, routed | no negative slack | run 27: +5.7 ps setup at SS and +9.2 ps hold at FF on the extraction (flow report); `signoff` +5.6 ps and +9.2 ps, clocks and electrical passed in both modes | slice run 27, `runs/slice_run27.rst`, commit 4744cc3 |
 | Top's own size | about 18,000 cells | 36,122 placed without taps (11,214 repair buffers), 39,684 after the clock tree and its repair, 39,779 after the balance on the routes (see `signoff/pending`) | top run 25, `runs/top_run25.rst` |
 | Top setup at placement | within about 5% of the period (-59 ps) | +28.2 ps, hold +8.5 ps (ideal clocks) | top run 25, `runs/top_run25.rst` |
-| Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
+| Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r, and on slice run 27's final netlist alone (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
 | Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance | top runs 25 and 26, `runs/top_run25.rst`, `runs/top_run26.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top run 25, `runs/top_run25.rst` |
-| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 26: passed in both modes at SS and FF (setup +12.0 ps, hold +8.4 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 26, top run 25, `signoff` (slack), commits 9e8d95c and 7de746b |
+| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 27: passed in both modes at SS and FF (setup +5.6 ps, hold +9.2 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 27, top run 25, `signoff` (slack), commits 4744cc3 and 7de746b |
 | Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance | top runs 25 and 26, `runs/top_run25.rst`, `runs/top_run26.rst` |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 26: power, IR drop, equivalence, RTL, crossings, clocks and electrical passed; DRC one M4.AUX.3, LVS one short and routing two markers, all on one short beside the lane 5 SRAM; top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 26, top run 25, `signoff`, commits 9e8d95c, 7de746b and d6ddbe4 |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 27: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 27, top run 25, `signoff`, commits 4744cc3, 7de746b and d6ddbe4 |
 
 ## Using the repository
 
