@@ -181,6 +181,10 @@ Run  Record                Stage   Parasitics  WNS     TNS       Hold    Overflo
 27   top_run27             scan    P           -77.5   -296      -29.5   --        --      --       35,043
 27   top_run27             cts     G           -121.9  -633      -12.9   yes       --      --       38,387
 27   top_run27             grt     G           -354.3  -16,573   -24.7   3,463     --      --       38,442
+28   top_run28             place   P           +25.0   0         +8.7    --        --      116,049  37,295
+28   top_run28             scan    P           -76.5   -295      -29.5   --        --      --       37,788
+28   top_run28             cts     G           -14.7   -18       -48.9   yes       --      --       41,099
+28   top_run28             grt     G           -253.7  -61,814   -151.3  4,733     --      --       41,299
 ===  ====================  ======  ==========  ======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -252,3 +256,8 @@ the routes before the balance, since repair on the routes stopped the stage.
 Run 27 put one buffer for each inbound broadcast bit at the hub's right end
 and was stopped at global routing (``runs/top_run27.rst``). Its grt row gives
 the figures after the balance on the routes.
+
+Run 28 spread those buffers along the gather channel and set a transition
+limit before the placement stage's repair, and was stopped at global
+routing (``runs/top_run28.rst``). Its grt row gives the figures after the
+balance on the routes.
