@@ -566,7 +566,9 @@ formed a column with its data macro, and after the clock tree every
 horizontal route across those columns had to pass the 32 um between them,
 where global routing overflowed. At the two ends few routes cross them. The
 entry array, the matrices and the picker
-fill the rest.
+fill the rest. M5 is blocked over the last 0.5 um of each macro's right
+edge for the final route, because each macro's M4 supply stripes end 0.096
+um inside that edge and a via dropped there from M5 shorts to them.
 
 The ``wr_`` and ``out_`` data pins of the slice sit on the bus edge beside
 their macro. The clock pin sits at the middle of a short edge, which is the
