@@ -488,9 +488,11 @@ Cells stand one row (0.54 um) from a slice, which leaves the gather channel
 no rows and is left to wires.
 
 The inbound broadcast leaves the hub, crosses the line x = 316 once and fans
-out in the right half. Each of its 623 bits has one buffer at the hub's
-right end, which drives every slice pin of the right half, and the bit's
-driver stays in the hub. All four bus edges of slices 2 to 5 face the gather
+out in the right half. Each of its 623 bits has one buffer in the channel
+between slices 1 and 2, spread over the channel's height, which drives
+every slice pin of the right half, and the bit's driver stays in the hub.
+Each bit so crosses over slice 2 at its own height on M6 and goes down to
+the slices on M7 (top run 29). All four bus edges of slices 2 to 5 face the gather
 channel. Slices 6 and 7 reach it over slices 4 and 5 on M7, and slices 0 and 1
 along the hub. The AHB-Lite registers and the fabric side of the crossings are
 placed near the right short edge.

@@ -185,6 +185,10 @@ Run  Record                Stage   Parasitics  WNS     TNS       Hold    Overflo
 28   top_run28             scan    P           -76.5   -295      -29.5   --        --      --       37,788
 28   top_run28             cts     G           -14.7   -18       -48.9   yes       --      --       41,099
 28   top_run28             grt     G           -253.7  -61,814   -151.3  4,733     --      --       41,299
+29   top_run29             place   P           +26.8   0         --      --        --      --       37,731
+29   top_run29             scan    P           +10.7   0         -26.2   --        --      --       38,220
+29   top_run29             cts     G           -16.3   --        -55.1   yes       --      --       41,444
+29   top_run29             grt     G           -150.5  -18,080   -72.8   2,181     --      --       41,550
 ===  ====================  ======  ==========  ======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at

@@ -207,11 +207,18 @@ puts "gather joins: $moved_joins gates and [expr {[dict size $join_slots] - $mov
 # pulled most of its drivers toward the six right-hand slices, and repair
 # gave those slices separate branches across the hub's end. Each bit now
 # gets one buffer for every slice pin of the right half, and a driver in the
-# right half is moved back to the hub's end. The buffers are spread along
-# the gather channel from 5 to 80 um past the hub, because with them at the
-# hub's end (run 27) the branches to slices 6 and 7 took the 2.8 um strip
-# beside the notch (864 overflow there), where from the channel they go
-# down over slices 4 and 5 on M7. Timing repair runs without buffer removal
+# right half is moved back to the hub's end. With the buffers at the hub's
+# end (run 27) the branches to slices 6 and 7 took the 2.8 um strip beside
+# the notch (864 overflow there); spread along the gather channel (run 28)
+# the nets from the hub to them and their trees to the far column ran
+# horizontally within the hub's height again (M6 overflow 3,314). The
+# global router gives M6 over a slice about half of its tracks (capacity 4
+# in a 0.57 um cell against 8 in the channels), so the 51 um of the hub's
+# height cannot carry the crossing. The buffers now stand in the channel
+# between slices 1 and 2, spread over its 92 um height, so that each bit
+# crosses x = 316 um at its own height over slice 2 on M6 and goes down to
+# slices 2, 4 and 6 (and 3, 5 and 7) on M7, which the slices leave free.
+# Timing repair runs without buffer removal
 # from here on, which would join the two sides again. The buffers cannot be
 # dont_touch, because repair_design then stops on the net before them
 # (RSZ-3006).
@@ -222,11 +229,13 @@ set crossing_x  [[$right_slice getBBox] xMin]
 set driver_x    [expr {$crossing_x - [ord::microns_to_dbu $crossing_driver_inset]}]
 set hub_low     [expr {[$die_box yMax] / 2 + [ord::microns_to_dbu $crossing_driver_inset]}]
 set hub_high    [expr {[[$upper_slice getBBox] yMin] - [ord::microns_to_dbu $crossing_driver_inset]}]
-set channel_y0  [expr {[[$right_slice getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
-set channel_y1  [expr {[[$upper_slice getBBox] yMin] - [ord::microns_to_dbu 1.0]}]
+# The channel between slices 1 and 2, less the halo and a margin
+set left_slice  [$block findInst {gen_slice\[1\].u_slice}]
 lassign $crossing_buffer_span span_start span_end
-set span_x0     [expr {$crossing_x + [ord::microns_to_dbu $span_start]}]
-set span_x1     [expr {$crossing_x + [ord::microns_to_dbu $span_end]}]
+set span_x0     [expr {[[$left_slice getBBox] xMax] + [ord::microns_to_dbu 1.0]}]
+set span_x1     [expr {[[$upper_slice getBBox] xMin] - [ord::microns_to_dbu 1.0]}]
+set channel_y0  [expr {[[$upper_slice getBBox] yMin] + [ord::microns_to_dbu $span_start]}]
+set channel_y1  [expr {[[$upper_slice getBBox] yMax] - [ord::microns_to_dbu $span_end]}]
 set buffer_master [[ord::get_db] findMaster $crossing_buffer]
 
 proc broadcast_nets {} {
@@ -283,7 +292,7 @@ if {$count < 600} {
     utl::error FLW 50 "$count broadcast bits cross into the right half from the hub, fewer than 600"
 }
 
-set rows [expr {max(1, ($channel_y1 - $channel_y0) / [ord::microns_to_dbu 1.0])}]
+set columns $crossing_buffer_columns
 set index 0
 set right_drivers 0
 foreach entry $crossing_nets {
@@ -304,13 +313,13 @@ foreach entry $crossing_nets {
         $iterm disconnect
         $iterm connect $output
     }
-    set x [expr {$span_x0 + ($span_x1 - $span_x0) * $index / $count}]
-    set y [expr {$channel_y0 + ($channel_y1 - $channel_y0) * ($index % $rows) / $rows}]
+    set x [expr {$span_x0 + ($span_x1 - $span_x0) * ($index % $columns) / $columns}]
+    set y [expr {$channel_y0 + ($channel_y1 - $channel_y0) * $index / $count}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr index
 }
-puts "inbound broadcast: $count crossing buffers in the gather channel, $right_drivers drivers moved from the right half to the hub's end"
+puts "inbound broadcast: $count crossing buffers in the channel between slices 1 and 2, $right_drivers drivers moved from the right half to the hub's end"
 
 # -----------------------------------------------------------------------------
 # Port buffers and electrical repair

@@ -66,11 +66,13 @@ set place_density 0.60
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
 
-# Buffer of each inbound broadcast bit, spread along the gather channel
-# this far past the hub's end (um), and the distance inside the hub's edges
-# at which a broadcast driver from the right half is put (um)
-set crossing_buffer        BUFx6f_ASAP7_75t_L
-set crossing_buffer_span   {5.0 80.0}
+# Buffer of each inbound broadcast bit, in the channel between slices 1
+# and 2 from this far above its lower end to this far below its upper end
+# (um), in this many columns, and the distance inside the hub's edges at
+# which a broadcast driver from the right half is put (um)
+set crossing_buffer         BUFx6f_ASAP7_75t_L
+set crossing_buffer_span    {4.0 4.0}
+set crossing_buffer_columns 4
 set crossing_driver_inset  3.0
 
 # Buffers that repair puts on nets across the notch or a slice, where there

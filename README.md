@@ -63,9 +63,14 @@ and the skew across the hierarchy on the routes to 57.5 ps, but the
 branches to slices 6 and 7 took the strip beside the notch (overflow
 3,463). Spread along the gather channel, with a transition limit in
 placement, the overflow moved onto M6 across the channel between slice
-columns 2 and 3 and back to the crossing (4,733). The top's routing
-remains the main open item, and the top has not yet been placed on the
-signed-off slice's views.
+columns 2 and 3 and back to the crossing (4,733). The global router gives
+M6 over a slice about half of its tracks, so run 29 (`runs/top_run29.rst`),
+the first top run on the signed-off slice's views, put the broadcast
+buffers in the channel between slices 1 and 2, where each bit crosses over
+slice 2 at its own height: overflow 2,181 (M6 1,568), setup -150.5 ps and
+hold -72.8 ps on the global routes, and core skew across the hierarchy
+78.3 ps at SS and 99.9 ps at FF there. The top's routing remains the main
+open item.
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
@@ -99,10 +104,10 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top's own size | about 18,000 cells | 36,122 placed without taps (11,214 repair buffers), 39,684 after the clock tree and its repair, 39,779 after the balance on the routes (see `signoff/pending`) | top run 25, `runs/top_run25.rst` |
 | Top setup at placement | within about 5% of the period (-59 ps) | +28.2 ps, hold +8.5 ps (ideal clocks) | top run 25, `runs/top_run25.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r, and on slice run 27's final netlist alone (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance) | top runs 25 to 28, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance); run 29: 2,181 overflow, setup -150.5 ps, hold -72.8 ps | top runs 25 to 29, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst`, `runs/top_run29.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top run 25, `runs/top_run25.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 27: passed in both modes at SS and FF (setup +5.6 ps, hold +9.2 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 27, top run 25, `signoff` (slack), commits 4744cc3 and 7de746b |
-| Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance; run 27: 57.5 ps at SS and 65.8 ps at FF there; run 28: 223.8 ps at SS | top runs 25 to 28, `runs/top_run25.rst`, `runs/top_run26.rst` |
+| Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance; run 27: 57.5 ps at SS and 65.8 ps at FF there; run 28: 223.8 ps at SS; run 29: 78.3 ps at SS and 99.9 ps at FF there | top runs 25 to 28, `runs/top_run25.rst`, `runs/top_run26.rst` |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 27: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 27, top run 25, `signoff`, commits 4744cc3, 7de746b and d6ddbe4 |
 
 ## Using the repository
