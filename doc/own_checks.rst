@@ -23,7 +23,7 @@ Script                  Measures                                      Limit
                         and every slice port group on its own
 ``flat_timing.tcl``     core clock skew across the hierarchy          100 ps at each corner
 ``design_figures.tcl``  SLVT share of the standard cells              at most 28% at each level
-``design_figures.tcl``  slice utilization                             52% +/- 1.5%
+``design_figures.tcl``  slice utilization                             52% +/- 1.0%
 ``design_figures.tcl``  channels between slices                       at most 10 um
 ``design_figures.tcl``  placed standard cells                         figure only, against 24,000
                                                                       (slice) and 18,000 (top)

@@ -405,11 +405,13 @@ nearest 24,000 cells. The placed count is the standard cells after detailed
 placement with scan, without taps and fill. Hold buffers on the 1,420 SRAM
 inputs of a slice (142 for each macro) come later and are reported apart.
 
-A slice of 24,000 cells needs about 4,750 um2 of cells after repair. The ten
-macros take 10 x 8.36 x 28 = 2,341 um2. At 52% utilization the core is
-(4,750 + 2,341) / 0.52 = 13,640 um2, which is drawn as 148 by 92 um
-(13,616 um2, 52.1% full). These figures are recomputed from the first
-placement.
+The first outline was drawn from an estimate of 4,750 um2 of cells after
+repair, and the signed-off slice of run 27 had 5,288.5 um2 of cells and
+taps. The ten macros take 10 x 8.36 x 28 = 2,340.8 um2. At 52% utilization
+the core is (5,288.5 + 2,340.8) / 0.52 = 14,672 um2, which is drawn as
+156.168 by 93.96 um (174 rows, 14,673 um2). With the core margins of 0.864
+um at the sides and 1.08 um at the top and bottom, the slice is 157.896 by
+96.12 um outside (15,177 um2).
 
 6.2 Top
 -------
@@ -551,14 +553,15 @@ use M6. The top's global route and its congestion map in runs/ judge it.
 7.6 Slice floorplan
 -------------------
 
-The eight data macros stand in one row along the bus edge, each with a 10 um
-pin channel on its left, where all of its signal pins are. The row takes
-8 x (10 + 8.36) = 147 um of the 148 um edge. The bit-slice registers of each
+The eight data macros stand in one row along the bus edge, 19.494 um apart,
+each with a 10 um pin channel on its left, where all of its signal pins are.
+The row takes 155 um of the 156 um edge, and 1.1 um of rows separates each
+macro from the next channel. The bit-slice registers of each
 data macro (the S0, S1 and output queue bits of its eight bytes) lie in its
 channel, and output queue bits that do not fit are placed directly behind it.
 These are 432 flops per data macro, about 158 um2 against the channel's 280
 um2. The two mask macros have no bus pins. They stand against the far edge
-(y = 62.64 um, R0), copy A behind data macro 0 and copy B behind data macro
+(y = 66.96 um, R0), copy A behind data macro 0 and copy B behind data macro
 7, each with open space on its pin side. The macros block M1 to M4, and the
 slice has no horizontal layer above them, so a macro inside the slice is a
 28 um wall for horizontal routes. Placed side by side just above the data

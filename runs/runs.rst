@@ -134,62 +134,62 @@ of runs up to 22 comes from analysis routes of a placement. Run 1 placed on a tr
 size under ``build/wcb_top_trial``, and every later run on the slice's own
 views.
 
-===  ====================  ======  ==========  ======  ========  ======  ========  ======  =======  ======
-Run  Record                Stage   Parasitics  WNS     TNS       Hold    Overflow  DRC     Area     Cells
-                                               (ps)    (ps)      (ps)                      (um2)
-===  ====================  ======  ==========  ======  ========  ======  ========  ======  =======  ======
-1    top_fences            gpl     --          --      --        --      --        --      --       --
-2    top_place             checks  --          --      --        --      --        --      --       --
-3    top_place             checks  P           --      --        --      --        --      --       --
-4    top_place             place   P           -112.1  -202.1    +8.5    --        --      115,136  38,638
-5    top_grid              grid    --          --      --        --      --        --      --       --
-6    top_place             place   P           -151.2  -262.4    +8.5    --        --      115,147  38,554
-7    top_grid              grid    --          --      --        --      --        --      --       --
-8    top_fences            gpl     --          --      --        --      --        --      --       --
-9    top_place             place   P           -151.2  -262.4    +8.5    --        --      115,147  38,554
-10   top_merge_enable      place   P           -164.4  -3,746    --      --        --      --       38,641
-11   top_merge_enable      place   P           -194.8  -5,748    +8.3    --        --      115,157  38,641
-12   top_merge_enable      dpl     --          --      --        --      --        --      --       --
-13   top_placement_timing  place   P           +24.3   0         --      --        --      --       36,307
-14   top_placement_timing  place   P           +12.7   0         --      --        --      --       38,558
-15   top_placement_timing  place   P           +36.7   0         +8.5    yes       --      --       38,557
-16   top_route             scan    P           +26.0   0         +0.5    --        --      --       38,771
-17   top_route             cts     P           -553.4  -34135    -528.4  --        --      --       --
-18   top_route             grt     --          --      --        --      233,794   --      --       --
-19   top_gather_column     place   P           +8.6    0         +8.5    106,022   --      114,730  33,997
-20   top_gather_column     place   P           +6.3    0         +8.5    30,786    --      115,134  35,593
-21   top_gather_column     place   P           +25.9   0         +8.5    32,549    --      115,138  35,794
-21   top_gather_column     scan    P           -128.8  -17726    -43.3   --        --      --       36,317
-21   top_gather_column     cts     G           -456.3  -68516    -139.5  yes       --      116,340  41,549
-22   top_clock_tree        cts     G           -739.3  -107,499  -46.3   yes       --      116,202  39,974
-23   top_first_route       grt     G           -1494.0 --        -190.3  1,099     --      116,202  39,974
-23b  top_first_route       grt     G           -1494.2 -1872243  -202.9  1,880     --      116,202  39,974
-24   top_first_route       place   P           -13.1   -17       +8.5    --        --      115,160  35,820
-24   top_first_route       scan    P           -1309.7 -1124989  -18.5   --        --      --       36,344
-24   top_first_route       cts     G           -269.2  -122131   -26.3   yes       --      116,186  39,759
-24   top_first_route       grt     G           -270.5  -157691   -90.6   2,574     --      116,186  39,759
-25   top_run25             place   P           +28.2   0         +8.5    --        --      115,208  36,122
-25   top_run25             scan    P           -13.0   -422      +0.6    --        --      --       36,645
-25   top_run25             cts     G           -16.2   -16       -22.9   yes       --      --       39,684
-25   top_run25             grt     G           -135.0  -8,131    -37.1   1,383     --      --       39,779
-25   top_run25             route   --          --      --        --      1,383     33,634  --       39,779
-26   top_run26             place   P           -12.9   -22       +8.5    --        --      115,161  36,078
-26   top_run26             scan    P           -79.2   -131      -14.0   --        --      --       36,607
-26   top_run26             cts     G           -26.8   -104      -35.8   yes       --      --       39,968
-26   top_run26             grt     G           -200.7  -14,624   -129.2  985       --      --       39,968
-27   top_run27             place   P           +25.0   0         +8.7    --        --      115,116  34,405
-27   top_run27             scan    P           -77.5   -296      -29.5   --        --      --       35,043
-27   top_run27             cts     G           -121.9  -633      -12.9   yes       --      --       38,387
-27   top_run27             grt     G           -354.3  -16,573   -24.7   3,463     --      --       38,442
-28   top_run28             place   P           +25.0   0         +8.7    --        --      116,049  37,295
-28   top_run28             scan    P           -76.5   -295      -29.5   --        --      --       37,788
-28   top_run28             cts     G           -14.7   -18       -48.9   yes       --      --       41,099
-28   top_run28             grt     G           -253.7  -61,814   -151.3  4,733     --      --       41,299
-29   top_run29             place   P           +26.8   0         --      --        --      --       37,731
-29   top_run29             scan    P           +10.7   0         -26.2   --        --      --       38,220
-29   top_run29             cts     G           -16.3   --        -55.1   yes       --      --       41,444
-29   top_run29             grt     G           -150.5  -18,080   -72.8   2,181     --      --       41,550
-===  ====================  ======  ==========  ======  ========  ======  ========  ======  =======  ======
+===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
+Run  Record                Stage   Parasitics  WNS      TNS       Hold    Overflow  DRC     Area     Cells
+                                               (ps)     (ps)      (ps)                      (um2)
+===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
+1    top_fences            gpl     --          --       --        --      --        --      --       --
+2    top_place             checks  --          --       --        --      --        --      --       --
+3    top_place             checks  P           --       --        --      --        --      --       --
+4    top_place             place   P           -112.1   -202.1    +8.5    --        --      115,136  38,638
+5    top_grid              grid    --          --       --        --      --        --      --       --
+6    top_place             place   P           -151.2   -262.4    +8.5    --        --      115,147  38,554
+7    top_grid              grid    --          --       --        --      --        --      --       --
+8    top_fences            gpl     --          --       --        --      --        --      --       --
+9    top_place             place   P           -151.2   -262.4    +8.5    --        --      115,147  38,554
+10   top_merge_enable      place   P           -164.4   -3,746    --      --        --      --       38,641
+11   top_merge_enable      place   P           -194.8   -5,748    +8.3    --        --      115,157  38,641
+12   top_merge_enable      dpl     --          --       --        --      --        --      --       --
+13   top_placement_timing  place   P           +24.3    0         --      --        --      --       36,307
+14   top_placement_timing  place   P           +12.7    0         --      --        --      --       38,558
+15   top_placement_timing  place   P           +36.7    0         +8.5    yes       --      --       38,557
+16   top_route             scan    P           +26.0    0         +0.5    --        --      --       38,771
+17   top_route             cts     P           -553.4   -34135    -528.4  --        --      --       --
+18   top_route             grt     --          --       --        --      233,794   --      --       --
+19   top_gather_column     place   P           +8.6     0         +8.5    106,022   --      114,730  33,997
+20   top_gather_column     place   P           +6.3     0         +8.5    30,786    --      115,134  35,593
+21   top_gather_column     place   P           +25.9    0         +8.5    32,549    --      115,138  35,794
+21   top_gather_column     scan    P           -128.8   -17726    -43.3   --        --      --       36,317
+21   top_gather_column     cts     G           -456.3   -68516    -139.5  yes       --      116,340  41,549
+22   top_clock_tree        cts     G           -739.3   -107,499  -46.3   yes       --      116,202  39,974
+23   top_first_route       grt     G           -1494.0  --        -190.3  1,099     --      116,202  39,974
+23b  top_first_route       grt     G           -1494.2  -1872243  -202.9  1,880     --      116,202  39,974
+24   top_first_route       place   P           -13.1    -17       +8.5    --        --      115,160  35,820
+24   top_first_route       scan    P           -1309.7  -1124989  -18.5   --        --      --       36,344
+24   top_first_route       cts     G           -269.2   -122131   -26.3   yes       --      116,186  39,759
+24   top_first_route       grt     G           -270.5   -157691   -90.6   2,574     --      116,186  39,759
+25   top_run25             place   P           +28.2    0         +8.5    --        --      115,208  36,122
+25   top_run25             scan    P           -13.0    -422      +0.6    --        --      --       36,645
+25   top_run25             cts     G           -16.2    -16       -22.9   yes       --      --       39,684
+25   top_run25             grt     G           -135.0   -8,131    -37.1   1,383     --      --       39,779
+25   top_run25             route   --          --       --        --      1,383     33,634  --       39,779
+26   top_run26             place   P           -12.9    -22       +8.5    --        --      115,161  36,078
+26   top_run26             scan    P           -79.2    -131      -14.0   --        --      --       36,607
+26   top_run26             cts     G           -26.8    -104      -35.8   yes       --      --       39,968
+26   top_run26             grt     G           -200.7   -14,624   -129.2  985       --      --       39,968
+27   top_run27             place   P           +25.0    0         +8.7    --        --      115,116  34,405
+27   top_run27             scan    P           -77.5    -296      -29.5   --        --      --       35,043
+27   top_run27             cts     G           -121.9   -633      -12.9   yes       --      --       38,387
+27   top_run27             grt     G           -354.3   -16,573   -24.7   3,463     --      --       38,442
+28   top_run28             place   P           +25.0    0         +8.7    --        --      116,049  37,295
+28   top_run28             scan    P           -76.5    -295      -29.5   --        --      --       37,788
+28   top_run28             cts     G           -14.7    -18       -48.9   yes       --      --       41,099
+28   top_run28             grt     G           -253.7   -61,814   -151.3  4,733     --      --       41,299
+29   top_run29             place   P           +26.8    0         --      --        --      --       37,731
+29   top_run29             scan    P           +10.7    0         -26.2   --        --      --       38,220
+29   top_run29             cts     G           -16.3    --        -55.1   yes       --      --       41,444
+29   top_run29             grt     G           -150.5   -18,080   -72.8   2,181     --      --       41,550
+===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
 the check before placement on the 32 unconstrained slice scan outputs, and

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Slice runs 18 to 20: clock tree, repair and routing
-==================================================
+===================================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Slice run 26: AND-OR gates out of mapping, fix stage
-==================================================
+====================================================
 
 Run 26 is the slice flow from synthesis in ``build/wcb_slice`` on eight
 threads, with one change to run 23r: synthesis and repair leave out the

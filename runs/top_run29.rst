@@ -1,6 +1,6 @@
-=================================================================
+===================================================================
 Top run 29: broadcast buffers in the channel between slices 1 and 2
-=================================================================
+===================================================================
 
 Run 29 is a trial of the top flow through global routing in
 ``build/wcb_top29`` on four threads, with the views of slice run 27's final

@@ -34,7 +34,7 @@ set top_estimate          18000
 # the slice's mean size, which covers the clock tree and the repair between
 # placement and the final database. The outline cannot trim the figure any
 # finer, because its height moves in steps of 4.32 um (4.8% of the core).
-set utilization_band      [setting UTILIZATION_BAND_PCT 1.5]
+set utilization_band      [setting UTILIZATION_BAND_PCT 1.0]
 
 read_db $database
 set block [ord::get_db_block]

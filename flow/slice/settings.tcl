@@ -18,16 +18,17 @@ lappend dont_use_cells     {*}$pin_access_dont_use
 # =============================================================================
 # The die height is 0.024 um above a multiple of 0.096 um, so the clock pin
 # at half height lies on an M4 track in both R0 and MX when the top places
-# the slice on the 0.048 um grid.
-set die_width              149.742
-set die_height             91.800
+# the slice on the 0.048 um grid. The core of 156.168 by 93.96 um (174 rows)
+# holds run 27's 5,288.5 um2 of cells and 2,340.8 um2 of macros at 52.0%.
+set die_width              157.896
+set die_height             96.120
 set core_margin_x          0.864
 set core_margin_y          1.080
 
 # Data macros, one per byte lane, left to right along the bus edge
 set data_row_y             2.160
 set first_macro_x          10.908
-set lane_pitch             18.360
+set lane_pitch             19.494
 set channel_width          10.000
 
 # Mask macros against the top edge, copy A above data macro 0 and copy B
@@ -38,7 +39,7 @@ set channel_width          10.000
 # overflowed in those two columns (497, 407 of them forced over a macro). At
 # the two ends few routes cross them. Stacked over data macro 7, the three
 # macros left the grid's straps in that column without a row to join.
-set mask_row_y             62.640
+set mask_row_y             66.960
 set mask_lanes             {0 7}
 
 set macro_halo             1.080
@@ -84,10 +85,12 @@ set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set cts_cluster_size       12
 set cts_cluster_diameter   20
 set hold_margin            10
-set route_setup_margin     20
+set route_setup_margin     30
 
-# Repair on the extracted routes
-set eco_setup_margin       10
+# Repair on the extracted routes. The setup margins keep 25 ps at SS for the
+# kit update's added wire capacitance.
+set eco_setup_margin       25
+set trim_setup_margin      30
 set eco_hold_margin        10
 
 # Largest group of flops behind one clock gate. With 48 the free flops came

@@ -6,10 +6,9 @@
 # =============================================================================
 # Utilization
 # =============================================================================
-# Cells, taps and macros over the core, in percent. The band covers one step
-# of the outline height (4.32 um) and the cells that repair adds.
+# Cells, taps and macros over the core, in percent
 set target_utilization     52.0
-set utilization_tolerance   3.0
+set utilization_tolerance   1.0
 
 # =============================================================================
 # Keep-outs

@@ -27,11 +27,10 @@ set_propagated_clock [all_clocks]
 # =============================================================================
 # In run 27 the fix stage's new routes left S0 input paths from wr_data up
 # to 7 ps short at SS, behind delay cells that hold repair had put there.
-# A cell on the worst path to an endpoint within 5 ps of failing goes to
+# A cell on the worst path to an endpoint within the trim margin goes to
 # SLVT, the delay cells included, when the hold slack at its pins covers
 # what the swap can take from it at FF.
 set db [ord::get_db]
-set trim_setup_margin 5
 set trim_hold_slack   30
 
 proc trim_master {inst} {
@@ -48,7 +47,7 @@ proc trim_master {inst} {
 }
 
 set swapped 0
-foreach round {1 2 3 4} {
+foreach round {1 2 3 4 5 6} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $trim_setup_margin]
   if {[llength $ends] == 0} {
