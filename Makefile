@@ -69,3 +69,8 @@ include scripts/sim_checks.mk
 # Own sign-off scripts: flat timing, skew, design figures, IR split
 # -----------------------------------------------------------------------------
 include scripts/own_checks.mk
+
+# -----------------------------------------------------------------------------
+# Kit update: copies, banned-cell check, timing loss
+# -----------------------------------------------------------------------------
+include scripts/kit_update.mk

@@ -96,7 +96,7 @@ SRAM is an estimate.
 
 With the derates on, clock reconvergence pessimism removal (CRPR) splits
 every arrival of the flat design by its launching clock path. On the trial
-netlists of section 6.2, one timing update after the 5% derates were set
+netlists of section 7.2, one timing update after the 5% derates were set
 took 992 s and 15 GB with it, against 9 s and 2 GB without it. The script therefore times without CRPR
 first. That timing is pessimistic by the derate on the common clock path, so
 a pass stands. Only when a check misses is the design timed again with CRPR,
@@ -225,10 +225,70 @@ the check. A per-rail figure (``ir_drop_VDD_pct``) is used where the report
 gives one. Otherwise ``ir_drop_pct``, the worst rail of the level, stands for
 both rails, which can only overstate the sum.
 
-6 Results
+6 Banned Cells
+==============
+
+6.1 Check
+---------
+
+The kit update bans cells that the ECO must remove from the frozen design.
+``scripts/kit_update.py`` derives them from the kit's Liberty files of every
+threshold-voltage flavour (L, SL and R) by function, input count, drive
+strength and ``ff`` group, and writes them to
+``build/kit_update/banned_cells.txt``, one cell and its class a line.
+``check_banned.tcl`` runs in OpenROAD on one database (``CHECK_DB``) and that
+list (``BANNED_LIST``). It prints the instance count of each class and the
+first 20 instances, and fails with exit 1 when any instance has a banned
+master. A missing database or list, a list without cells, or a list line that
+is not a cell and a class stops it with exit 2.
+
+The classes of the list are given below, with the cells of all three
+flavours counted.
+
+=====================  =====================================  =====
+Class                  Cells                                  Count
+=====================  =====================================  =====
+``inverter_below_x1``  ``INVxp33``, ``INVxp67``               6
+``buffer_below_x1``    ``HB1xp67`` to ``HB4xp67``             12
+``nand4``              ``NAND4xp25``, ``NAND4xp75``           6
+``nor4``               ``NOR4xp25``, ``NOR4xp75``             6
+``aoi_6plus``          AOI cells of six to nine inputs        21
+``oai_6plus``          OAI cells of six to nine inputs        21
+``slvt_flop``          every SLVT cell with an ``ff`` group   17
+=====================  =====================================  =====
+
+``make check-banned-slice`` runs the check on ``build/wcb_slice/final.odb``
+(make variable ``CHECK_DB``), writes the list first when the kit or the
+script has changed, and logs to ``build/check_banned/slice.log``.
+
+6.2 Results
+-----------
+
+No final database existed when the check was written. It was run on the
+slice databases of the current run and on a copy of the placed slice in which
+three instances each were swapped to ``INVxp33``, ``HB1xp67`` and
+``SDFHx1_ASAP7_75t_SL``, with these results.
+
+===============================================  ==================  ======
+Database                                         Banned instances    Result
+===============================================  ==================  ======
+``place.odb``                                    0                   pass
+``cts.odb``                                      2,046 ``HB4xp67``   fail
+``grt.odb``                                      2,028 ``HB4xp67``   fail
+``place.odb`` copy with nine banned masters      9                   fail
+none (``final.odb`` missing)                     not counted         exit 2
+===============================================  ==================  ======
+
+The placed database is clean because synthesis and repair already leave out
+every cell with a drive below x1, which covers all the banned logic cells, and
+the SLVT flops. Hold repair from the clock-tree stage on takes its buffers
+from ``HB1xp67`` to ``HB4xp67``, which the update bans, so the ECO must
+replace every hold buffer of the frozen slice.
+
+7 Results
 =========
 
-6.1 Design Figures
+7.1 Design Figures
 ------------------
 
 No final database existed when the scripts were written, so they were run on
@@ -248,7 +308,7 @@ Widest channel              not judged  9.720 um    10 um
 The channels between neighbours in a row are 9.666 um, and between rows
 9.720 um.
 
-6.2 Flat Timing
+7.2 Flat Timing
 ---------------
 
 Neither level had routed parasitics yet. The flat session was therefore run
@@ -286,7 +346,7 @@ In the SS session with both passes, CRPR raised the setup TNS from
 The FF session was not run with both passes, so the second pass has been seen
 for setup only.
 
-6.3 IR-Drop Split
+7.3 IR-Drop Split
 -----------------
 
 No ``signoff`` run had reached the ``ir`` check of either level, so the
@@ -294,7 +354,7 @@ script was run only on reports written by hand in the format of a real
 ``report.json``. The names of the per-rail figures, if ``signoff`` gives any,
 have not been seen yet.
 
-7 Failure Checks
+8 Failure Checks
 ================
 
 Each script was run on a bad input and failed as shown below.
@@ -319,7 +379,7 @@ Each script was run on a bad input and failed as shown below.
 | design_figures.tcl   | no final database                    | ``FAIL setup: no database                     |
 |                      |                                      | build/wcb_slice/final.odb``, exit 2           |
 +----------------------+--------------------------------------+-----------------------------------------------+
-| flat_timing.tcl      | trial netlists of section 6.2 at SS  | ``flat_timing SS: 55 checks failed``: setup   |
+| flat_timing.tcl      | trial netlists of section 7.2 at SS  | ``flat_timing SS: 55 checks failed``: setup   |
 |                      |                                      | and hold, 52 slice groups and a skew of       |
 |                      |                                      | 4,816 ps, exit 1                              |
 +----------------------+--------------------------------------+-----------------------------------------------+
@@ -344,7 +404,7 @@ and 100 ns of skew, the SS and FF sessions on the trial netlists ended with
 ``all checks passed``, and ``ir_split.py`` passed on the hand-written reports
 at 3%.
 
-8 Not Covered
+9 Not Covered
 =============
 
 The following are not covered by these scripts or have not been run yet:

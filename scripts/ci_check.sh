@@ -34,6 +34,9 @@ step lock          signoff lock
 step top_function  signoff run signoff/wcb_top.toml   --only lock,design,bench,coverage,mutants --out "$out/top_function"   -j "$jobs"
 step slice_function signoff run signoff/wcb_slice.toml --only lock,design,bench         --out "$out/slice_function" -j "$jobs"
 
+# Kit update script, with its broken inputs
+step kit_update    make kit-update-test
+
 # Slice flow through global placement
 step slice_gpl     make -f flow/Makefile NUM_THREADS="$jobs" slice-gpl
 step slice_early   signoff run signoff/wcb_slice.toml --early build/wcb_slice/gpl.odb --out "$out/slice_early" -j "$jobs"
