@@ -76,11 +76,25 @@ if {![dict size $macros]} {
 # =============================================================================
 # Utilization
 # =============================================================================
+# Before the clock tree, the tree, repair and hold buffers are still to come
 set core_area [expr {[$core dx] * double([$core dy])}]
 set percent   [expr {100.0 * $area / $core_area}]
+set expected  $target_utilization
+set tolerance $utilization_tolerance
+set built 0
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]]} {
+    set built 1
+    break
+  }
+}
+if {!$built} {
+  set expected  [expr {$target_utilization - $placement_growth}]
+  set tolerance $placement_tolerance
+}
 set errors {}
-if {abs($percent - $target_utilization) > $utilization_tolerance} {
-  lappend errors [format "%.1f%% against %.1f +/- %.1f%%" $percent $target_utilization $utilization_tolerance]
+if {abs($percent - $expected) > $tolerance} {
+  lappend errors [format "%.1f%% against %.1f +/- %.1f%%" $percent $expected $tolerance]
 }
 verdict utilization $errors [format "%.1f%% of %.0f um2" $percent [expr {$core_area / $dbu / $dbu}]]
 

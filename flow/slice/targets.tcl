@@ -6,9 +6,13 @@
 # =============================================================================
 # Utilization
 # =============================================================================
-# Cells, taps and macros over the core, in percent
+# Cells, taps and macros over the core, in percent, in the final database.
+# Before the clock tree the check expects the final figure less what the
+# tree, repair and hold buffers add, which the outline was sized from.
 set target_utilization     52.0
 set utilization_tolerance   1.0
+set placement_growth        5.6
+set placement_tolerance     2.0
 
 # =============================================================================
 # Keep-outs
