@@ -118,16 +118,109 @@ gcell grid showed 8.90 over the slice, but a net was left without guides.
    [WARNING GRT-0113] Underflow in reduce: cap, reducedCap: 0, 65532
    [ERROR GRT-0076] Net edge_m5_23 does not have route guides.
 
-4 Not run or not checked
+4 Route view
+============
+
+The change as made differs from section 3 in one point. Sign-off's macro
+check compares the slice LEF in the database with the one that the layout was
+made with, so every database of the top keeps wcb_slice with its M5
+obstruction. The eight slices are swapped to wcb_slice_route, the same
+abstract without that obstruction, for each full global route and back
+before anything else runs. These are the estimating routes of the clock
+stage and the first route of the global-route stage. The floorplan stage
+places a routing obstruction of the top over the M5 rectangle of every slice,
+through the slice's orientation, and it stays to the end.
+``flow/top/slice_views.tcl`` writes the route LEF and the rectangle beside
+the abstract, and ``flow/top/route_view.tcl`` holds the procedures.
+
+Three details were read in the source (``src/grt`` at the commit named above,
+``src/dbSta`` and ``src/est`` at the versions the search index holds) and
+tried on the installed build:
+
+* ``dbInst::swapMaster`` calls ``dbStaCbk::inDbInstSwapMasterBefore``, which
+  compares the two masters' Liberty cells with ``sta::equivCellsArcs``. With a
+  route master that has no Liberty cell, the installed build stopped there on
+  signal 11. The route master is therefore given the slice's timing model
+  under its own name, from a run-time copy of each corner's file. The cells
+  are then equivalent, the timer takes ``replaceEquivCellBefore`` and
+  ``replaceEquivCellAfter``, and timing on the route view is the slice's.
+  The global router, which can read net slacks when timing is loaded,
+  therefore sees the slice's timing too.
+* ``est::OdbCallBack::inDbInstSwapMasterAfter`` marks the parasitics of every
+  net on a swapped slice invalid. A full estimate on the routes leaves that
+  mark. ``IncrementalParasiticsGuard`` then stops the next repair with
+  EST-0104 (inconsistent parasitics state) in one stored version and only
+  warns in a later one. The installed build stopped, in a trial session.
+  Every swap back is followed by ``estimate_parasitics -placement``, which
+  clears the mark.
+* The router's own callback, ``GRouteDbCbk``, marks a swapped instance's nets
+  dirty in ``inDbInstSwapMasterAfter``, but it is registered only from
+  ``GlobalRouter::startIncremental`` to ``endIncremental`` and inside a repair
+  (``IncrementalGRoute``). ``startIncremental`` builds the grid again only
+  when the router holds none or nets have detailed routes, and
+  ``updateDirtyRoutes`` only when it holds none. A swap back outside those
+  sessions marks nothing dirty, and the later incremental sessions and
+  repairs keep the grid of the swapped route.
+
+The probe's swap cases (``PROBE_M5=swap``) run with the slice's SS timing
+model, swap around every global route, and detail-route with wcb_slice back in
+place. The table adds them to the figures of section 3.
+
+=================================  ========  ========  ========  ===========  ============  ==========
+Case                               M6 over   M6        M5 over   M6           Straight      Violations
+                                   slice     outside   slice     resources    crossings
+=================================  ========  ========  ========  ===========  ============  ==========
+Abstract as in the top             4.05      8.90      0.08      538,387      7 of 48       0
+M5 as a blockage of the top        8.90      8.90      0.09      763,612      48 of 48      0
+Route view and blockage            8.90      8.90      0.09      763,612      48 of 48      0
+Same, with the top's grid          8.84      8.76      0.09      755,318      48 of 48      0
+=================================  ========  ========  ========  ===========  ============  ==========
+
+The swap cases also route all 48 slice pin nets, and their other figures
+match the blockage cases. These lines come from their logs:
+
+.. code-block:: text
+
+   1 slices on wcb_slice_route
+   1 slices on wcb_slice
+   worst slack (ns): before -0.1967, on the route view -0.1967, after -0.1967
+   slice master at detailed routing: wcb_slice
+   [INFO DRT-0199]   Number of violations = 0.
+   crossing nets: 48 of 48 straight on M6, 0 vias
+   M6 tracks left at the slice centre: 9 after the route, 9 after an incremental session
+   repair after the swap back: started and finished
+
+In a trial session, a full route on wcb_slice after the same steps left 4
+tracks at that gcell. The floorplan stage was also tried on a trial synthesis
+of the top. The eight obstructions landed inside their slices, MX ones flush
+with the slice's upper edge, and every slice pin matched the transform. Worst
+setup slack over SS and FF, with the cells unplaced, was 171.5 ps before,
+during and after the swap, and a repair then ran. Wrong inputs stop the
+procedures: a route LEF of another size (FLW-0128), a slice without its
+obstruction (FLW-0127), a rectangle that differs from the master's
+(FLW-0133), an abstract with several M5 rectangles (FLW-0121) and a model
+file that is not the library it names (FLW-0130). The probe stops on FLW-0102
+or FLW-0103 when the grid or the worst slack moves, and both were seen on
+copies changed to move them.
+
+5 Not run or not checked
 ========================
 
-The change was not made in the top flow, and no top run was made with it, so
-the top's M6 resources and overflow after it are not known. The small case
-places one slice in R0 only. Its abstract comes from the slice's grid
-database, not from a routed slice, and its detailed route covers 96 nets and
-48 of the 1,288 slice pins. The source was read at the commit named above, not
-from the installed build, whose behaviour matches it in every case run. Which
-other layers the rule marks was not checked, because M2 to M5 are closed over
-the slices anyway. The probe takes about four minutes (``PROBE_SLICE_DB``
-names the slice database) and writes its summary to
+No top run was made with the route view, so the top's M6 resources and
+overflow after it are not known. The clock and global-route stages were
+checked for Tcl syntax only, and their swaps ran in the probe and in trial
+sessions, not on a placed top. The placement stage's routability loop runs
+on its own congestion estimate without the swap and was not looked at.
+Sign-off's routing check was not run on a design with the obstruction of the
+top over a slice's M5 pins. The trial sessions that showed the crash,
+EST-0104 and the grid after a full route are not part of the repository. The
+source was read as stated, not from the installed build, whose version of
+each file is not known.
+
+The small case places one slice in R0 only. Its abstract comes from the
+slice's grid database, not from a routed slice, and its detailed route covers
+96 nets and 48 of the 1,288 slice pins. Which other layers the rule marks was
+not checked, because M2 to M5 are closed over the slices anyway. The probe
+takes about five minutes (``PROBE_SLICE_DB`` names the slice database and
+``PROBE_SLICE_LIB`` its SS timing model) and writes its summary to
 ``build/m6_probe/summary.txt``.

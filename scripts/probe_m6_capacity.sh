@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 export PROBE_BUILD=${PROBE_BUILD:-build/m6_probe}
 export PROBE_SLICE_DB=${PROBE_SLICE_DB:-build/wcb_slice/pdn.odb}
+export PROBE_SLICE_LIB=${PROBE_SLICE_LIB:-build/wcb_slice_views/wcb_slice_SS.lib}
 export NUM_THREADS=4
 openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
 mkdir -p "$PROBE_BUILD"
@@ -40,20 +41,24 @@ pick() {
 # -----------------------------------------------------------------------------
 run_case abstract PROBE_STEP=abstract
 
-capacity_cases=(bloat bloat_grid plain plain_grid blockage blockage_grid adjust)
+capacity_cases=(bloat bloat_grid plain plain_grid blockage blockage_grid swap swap_grid adjust)
 run_case bloat         PROBE_ABSTRACT=bloat
 run_case bloat_grid    PROBE_ABSTRACT=bloat PROBE_GRID=1
 run_case plain         PROBE_ABSTRACT=plain
 run_case plain_grid    PROBE_ABSTRACT=plain PROBE_GRID=1
 run_case blockage      PROBE_M5=blockage
 run_case blockage_grid PROBE_M5=blockage PROBE_GRID=1
+run_case swap          PROBE_M5=swap
+run_case swap_grid     PROBE_M5=swap PROBE_GRID=1
 run_case adjust        PROBE_M6_ADJUST=1
 
-route_cases=(bloat_route bloat_grid_route blockage_route blockage_grid_route)
+route_cases=(bloat_route bloat_grid_route blockage_route blockage_grid_route swap_route swap_grid_route)
 run_case bloat_route         PROBE_DETAILED=1
 run_case bloat_grid_route    PROBE_GRID=1 PROBE_DETAILED=1
 run_case blockage_route      PROBE_M5=blockage PROBE_DETAILED=1
 run_case blockage_grid_route PROBE_M5=blockage PROBE_GRID=1 PROBE_DETAILED=1
+run_case swap_route          PROBE_M5=swap PROBE_DETAILED=1
+run_case swap_grid_route     PROBE_M5=swap PROBE_GRID=1 PROBE_DETAILED=1
 
 # -----------------------------------------------------------------------------
 # Summary
@@ -74,6 +79,18 @@ summary=$PROBE_BUILD/summary.txt
         pins=$(pick "$name" '^slice pin nets:') || exit 1
         violations=$(pick "$name" '^detailed-route violations:') || exit 1
         printf '%-20s %s\n%-20s %s\n%-20s %s\n' "$name" "$crossing" "" "$pins" "" "$violations"
+    done
+    echo
+    echo "Swap to the route view and back"
+    for name in swap swap_grid; do
+        centre=$(pick "$name" '^M6 tracks left at the slice centre:') || exit 1
+        repair=$(pick "$name" '^repair after the swap back:') || exit 1
+        printf '%-20s %s\n%-20s %s\n' "$name" "$centre" "" "$repair"
+    done
+    for name in swap_route swap_grid_route; do
+        master=$(pick "$name" '^slice master at detailed routing: wcb_slice$') || exit 1
+        slack=$(pick "$name" '^worst slack \(ns\):') || exit 1
+        printf '%-20s %s\n%-20s %s\n' "$name" "$master" "" "$slack"
     done
 } > "$summary"
 cat "$summary"

@@ -12,6 +12,7 @@ proc setting {name default} {
 
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
+source flow/top/route_view.tcl
 
 set build    [setting PROBE_BUILD build/m6_probe]
 set slice_db [setting PROBE_SLICE_DB build/wcb_slice/pdn.odb]
@@ -29,6 +30,7 @@ if {$step eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $build/wcb_slice_bloat.lef
     write_abstract_lef $build/wcb_slice_plain.lef
     puts "abstracts of wcb_slice from $slice_db"
+    write_route_view $build/wcb_slice_bloat.lef $build
     exit
 }
 
@@ -36,7 +38,8 @@ if {$step eq "abstract"} {
 # Case
 # =============================================================================
 # PROBE_M5 obs keeps the abstract's M5 obstruction, and blockage moves it to
-# a routing blockage of the top over the same rectangle.
+# a routing blockage of the top over the same rectangle. swap keeps it and
+# adds the blockage, and routes globally on the route view, as the top does.
 set case_name   [setting PROBE_CASE probe]
 set abstract    [setting PROBE_ABSTRACT bloat]
 set with_grid   [setting PROBE_GRID 0]
@@ -49,8 +52,12 @@ set abstract_lef $build/wcb_slice_$abstract.lef
 if {![file exists $abstract_lef]} {
     utl::error FLW 91 "no abstract $abstract_lef, run PROBE_STEP=abstract first"
 }
-if {$m5_mode ni {obs blockage}} {
-    utl::error FLW 92 "PROBE_M5 is $m5_mode, not obs or blockage"
+if {$m5_mode ni {obs blockage swap}} {
+    utl::error FLW 92 "PROBE_M5 is $m5_mode, not obs, blockage or swap"
+}
+set swap [expr {$m5_mode eq "swap"}]
+if {$swap && $abstract ne "bloat"} {
+    utl::error FLW 100 "PROBE_M5 swap needs the bloated abstract"
 }
 
 # -----------------------------------------------------------------------------
@@ -84,6 +91,23 @@ if {$m5_mode eq "blockage"} {
 # =============================================================================
 read_physical_views
 read_lef $abstract_lef
+
+# The swap case runs with the slice's timing model at SS, because the swap
+# goes through the timer's callbacks. The route view's files are found as
+# in the top's stages.
+if {$swap} {
+    set ::env(SLICE_VIEWS) $build
+    set ::env(TOP_BUILD)   $build
+    set slice_lib [setting PROBE_SLICE_LIB build/wcb_slice_views/wcb_slice_SS.lib]
+    if {![file exists $slice_lib]} {
+        utl::error FLW 101 "no slice timing model $slice_lib (PROBE_SLICE_LIB)"
+    }
+    if {[file normalize $slice_lib] ne [file normalize $build/wcb_slice_SS.lib]} {
+        file copy -force $slice_lib $build/wcb_slice_SS.lib
+    }
+    read_timing_views {SS}
+    read_liberty -corner SS $build/wcb_slice_SS.lib
+}
 
 # The netlist holds the slice alone. Nets are added in the database.
 set netlist $build/$case_name.v
@@ -134,6 +158,9 @@ if {[llength $moved_box]} {
     odb::dbObstruction_create $block [$tech findLayer M5] \
         [dbu [expr {$slice_x + $x0}]] [dbu [expr {$slice_y + $y0}]] \
         [dbu [expr {$slice_x + $x1}]] [dbu [expr {$slice_y + $y1}]]
+}
+if {$swap} {
+    block_slice_m5
 }
 
 tapcell \
@@ -212,7 +239,15 @@ set route_options [list -congestion_iterations $grt_iterations -allow_congestion
 if {$cugr} {
     lappend route_options -use_cugr
 }
-global_route {*}$route_options
+if {$swap} {
+    set_layer_parasitics $signal_layers $clock_layers
+    estimate_parasitics -placement
+    swap_to_route_view
+    global_route {*}$route_options
+    swap_to_slice_view
+} else {
+    global_route {*}$route_options
+}
 
 # -----------------------------------------------------------------------------
 # Capacity per gcell
@@ -303,6 +338,43 @@ foreach name [concat $layer_names 2D] {
 puts "2D is the sum of the horizontal layers ([join $horizontal_layers {, }])"
 puts [format "gcells: %d over the slice, %d outside it" [llength $over(M6)] [llength $outside(M6)]]
 
+# -----------------------------------------------------------------------------
+# After the swap back
+# -----------------------------------------------------------------------------
+# An incremental session must keep the grid of the route view, and a repair
+# must start without EST-0104
+proc gcell_index {grid value} {
+    for {set index 0} {$index < [llength $grid] - 2} {incr index} {
+        if {$value < [lindex $grid [expr {$index + 1}]]} {
+            return $index
+        }
+    }
+    return $index
+}
+
+proc m6_left {column row} {
+    set grid  [[ord::get_db_block] getGCellGrid]
+    set layer [[ord::get_db_tech] findLayer M6]
+    return [format %.0f [expr {[$grid getCapacity $layer $column $row] - [$grid getUsage $layer $column $row]}]]
+}
+
+if {$swap && !$detailed} {
+    set column [gcell_index $grid_x [expr {([$slice_box xMin] + [$slice_box xMax]) / 2}]]
+    set row    [gcell_index $grid_y [expr {([$slice_box yMin] + [$slice_box yMax]) / 2}]]
+    set routed [m6_left $column $row]
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+    set kept [m6_left $column $row]
+    puts "M6 tracks left at the slice centre: $routed after the route, $kept after an incremental session"
+    if {$kept != $routed} {
+        utl::error FLW 102 "the incremental session changed M6 over the slice from $routed to $kept tracks"
+    }
+
+    estimate_parasitics -global_routing
+    repair_design
+    puts "repair after the swap back: started and finished"
+}
+
 # =============================================================================
 # Detailed route
 # =============================================================================
@@ -375,7 +447,43 @@ foreach layer_name {M3 M5} {
 }
 set pin_net_count [expr {2 * $pins_per_layer}]
 
-global_route {*}$route_options -congestion_report_file $build/$case_name.congestion.rpt
+# -----------------------------------------------------------------------------
+# Timing on the swap
+# -----------------------------------------------------------------------------
+# A clock into the slice from the left die edge times the M3 output pins
+# above. Worst slack is taken on placement parasitics before, during and
+# after the swap, and must not move.
+proc worst_slack_ns {} {
+    return [format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]]
+}
+
+if {$swap} {
+    set clock_net [odb::dbNet_create $block clock]
+    set clock_port [odb::dbBTerm_create $clock_net clock]
+    $clock_port setIoType INPUT
+    [$slice findITerm core_clk] connect $clock_net
+    set clock_pin [lindex [[lindex [[[$slice findITerm core_clk] getMTerm] getMPins] 0] getGeometry] 0]
+    set clock_y [expr {$slice_y + [microns [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]]}]
+    place_pin -pin_name clock -layer M4 -location [list [expr {$pin_depth / 2}] $clock_y] \
+        -pin_size [list $pin_depth [microns [[$tech findLayer M4] getWidth]]]
+    create_clock -name core_clk -period 1.176 [get_ports clock]
+    set_output_delay 0 -clock core_clk [get_ports edge_*]
+
+    estimate_parasitics -placement
+    set slack_before [worst_slack_ns]
+    swap_to_route_view
+    global_route {*}$route_options -congestion_report_file $build/$case_name.congestion.rpt
+    set slack_swapped [worst_slack_ns]
+    swap_to_slice_view
+    set slack_after [worst_slack_ns]
+    puts "worst slack (ns): before $slack_before, on the route view $slack_swapped, after $slack_after"
+    if {$slack_swapped ne $slack_before || $slack_after ne $slack_before} {
+        utl::error FLW 103 "worst slack moved with the swap"
+    }
+} else {
+    global_route {*}$route_options -congestion_report_file $build/$case_name.congestion.rpt
+}
+puts "slice master at detailed routing: [[$slice getMaster] getName]"
 detailed_route -output_drc $build/$case_name.drc.rpt -verbose 1
 write_def $build/$case_name.def
 

@@ -111,17 +111,41 @@ proc reached_from_only {endpoint ports} {
 # -----------------------------------------------------------------------------
 # Notch
 # -----------------------------------------------------------------------------
+# The top's own obstructions that lie inside no macro. The others are the
+# M5 obstructions over the slices.
+proc notch_obstructions {} {
+    set block  [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set notches {}
+    foreach obstruction [$block getObstructions] {
+        if {[$obstruction getInstance] ne "NULL"} continue
+        set box    [$obstruction getBBox]
+        set inside 0
+        foreach macro $macros {
+            if {[$box xMin] >= [$macro xMin] && [$box yMin] >= [$macro yMin] &&
+                [$box xMax] <= [$macro xMax] && [$box yMax] <= [$macro yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend notches $box
+        }
+    }
+    return $notches
+}
+
 # The common macro check works on the core's bounding box, which covers the
 # notch, so every macro is also held clear of the notch's obstructions.
 proc check_notch {} {
     set block   [ord::get_db_block]
     set errors  {}
-    set notches {}
-    foreach obstruction [$block getObstructions] {
-        if {[$obstruction getInstance] eq "NULL"} {
-            lappend notches [$obstruction getBBox]
-        }
-    }
+    set notches [notch_obstructions]
     if {![llength $notches]} {
         utl::error FLW 41 "the notch has no routing obstruction"
     }

@@ -11,6 +11,7 @@ source flow/top/checks.tcl
 source flow/top/reports.tcl
 source flow/slice/clock_gates.tcl
 source flow/top/balance.tcl
+source flow/top/route_view.tcl
 read_constraints flow/sdc/wcb_top.func.sdc
 
 set block [ord::get_db_block]
@@ -79,12 +80,7 @@ detailed_placement -max_displacement $legalize_reach
 # in the notch.
 set dbu    [$block getDbUnitsPerMicron]
 set walls  {}
-set notch  ""
-foreach obstruction [$block getObstructions] {
-    if {[$obstruction getInstance] eq "NULL"} {
-        set notch [$obstruction getBBox]
-    }
-}
+set notch  [lindex [notch_obstructions] 0]
 lappend walls [list [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]]
 
 set slice_edges {}
@@ -489,7 +485,9 @@ report_top "clock tree, before repair, placement estimate"
 # The estimating routes stop after a few rip-up rounds, because each round
 # takes minutes on the top and the estimate needs no legal route
 proc estimate_from_routes {} {
+    swap_to_route_view
     global_route -allow_congestion -congestion_iterations $::estimate_iterations
+    swap_to_slice_view
     estimate_parasitics -global_routing
 }
 

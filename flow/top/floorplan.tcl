@@ -219,6 +219,17 @@ if {$die_height - $row_y2 - $slice_height < $strip} {
 }
 
 # -----------------------------------------------------------------------------
+# M5 over the slices
+# -----------------------------------------------------------------------------
+# The slice abstract's M5 obstruction is also made a routing obstruction of
+# the top, because the global routes are made on a view without it
+# (route_view.tcl), which keeps M6 whole over the slices.
+source flow/top/route_view.tcl
+if {[block_slice_m5] != 8} {
+    error "M5 is not blocked over all 8 slices"
+}
+
+# -----------------------------------------------------------------------------
 # Rows and taps
 # -----------------------------------------------------------------------------
 tapcell \

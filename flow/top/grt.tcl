@@ -9,6 +9,7 @@ read_db $build/cts.odb
 source flow/top/views.tcl
 source flow/top/reports.tcl
 source flow/top/balance.tcl
+source flow/top/route_view.tcl
 set ::clock_tree_built 1
 read_constraints flow/sdc/wcb_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -19,9 +20,12 @@ set_propagated_clock [all_clocks]
 # The router takes three to eight minutes a rip-up round here, on one
 # thread. Twenty rounds left 475 overflow on the placement of run 21 and
 # 1,099 on the tree of run 22, and the detailed router is left to clear
-# what remains.
+# what remains. The incremental sessions below keep the grid that this
+# route builds on the route view, with M6 whole over the slices.
+swap_to_route_view
 global_route -congestion_iterations $grt_iterations -allow_congestion \
     -congestion_report_file $build/grt_congestion.rpt -verbose
+swap_to_slice_view
 estimate_parasitics -global_routing
 report_clock_tree_figures
 report_top "global route"

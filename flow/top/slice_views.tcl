@@ -13,7 +13,8 @@ file mkdir $views
 # Abstract
 # -----------------------------------------------------------------------------
 # The M5 straps become supply pins once the slice has its grid, so the
-# abstract is taken from the grid database when there is one.
+# abstract is taken from the grid database when there is one. The route
+# view for the top's global routes is written beside it.
 if {$::env(VIEW) eq "lef"} {
     set source $slice_build/final.odb
     if {![file exists $source]} {
@@ -25,6 +26,9 @@ if {$::env(VIEW) eq "lef"} {
     read_db $source
     write_abstract_lef -bloat_occupied_layers $views/wcb_slice.lef
     puts "abstract of wcb_slice from $source"
+
+    source flow/top/route_view.tcl
+    write_route_view $views/wcb_slice.lef $views
     exit
 }
 

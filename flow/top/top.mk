@@ -13,6 +13,7 @@ TOP_CORNER      ?= SS
 SLICE_BUILD     ?= build/wcb_slice
 SLICE_VIEWS     ?= build/wcb_slice_views
 SLICE_LEF       ?= $(SLICE_VIEWS)/wcb_slice.lef
+SLICE_ROUTE     = $(SLICE_VIEWS)/wcb_slice_route.lef $(SLICE_VIEWS)/wcb_slice_m5.tcl
 SLICE_LIB       ?= $(SLICE_VIEWS)/wcb_slice_$(TOP_CORNER).lib
 SLICE_CORNERS   ?= SS TT FF
 FLOW_HOME       ?= /opt/orfs/flow
@@ -38,21 +39,22 @@ SLICE_GDS  ?= $(SLICE_BUILD)/final.gds
 
 top_synth_inputs     = flow/top/synth.tcl flow/top/link.tcl flow/common/platform.tcl \
 	flow/common/openroad.tcl $(TOP_RTL_FILES) $(SLICE_LEF)
-top_floorplan_inputs = flow/top/floorplan.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc \
-	$(TOP_BUILD)/synth.odb $(wildcard $(SLICE_LIB))
+top_floorplan_inputs = flow/top/floorplan.tcl flow/top/route_view.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc \
+	$(TOP_BUILD)/synth.odb $(wildcard $(SLICE_LIB)) $(SLICE_ROUTE)
 top_pdn_inputs       = flow/top/pdn.tcl $(TOP_SETUP) $(TOP_CHECKS) $(TOP_BUILD)/floorplan.odb
 top_place_inputs     = flow/top/place.tcl $(TOP_SETUP) $(TOP_CHECKS) flow/sdc/wcb_top.func.sdc \
 	$(TOP_BUILD)/pdn.odb $(wildcard $(SLICE_LIB))
 top_ir_inputs        = flow/top/ir.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
 top_scan_inputs      = flow/top/scan.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
 top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/top/balance.tcl flow/slice/clock_gates.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
-	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/scan.odb
-top_grt_inputs       = flow/top/grt.tcl flow/top/reports.tcl flow/top/balance.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/cts.odb
+	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/scan.odb flow/top/route_view.tcl $(SLICE_ROUTE)
+top_grt_inputs       = flow/top/grt.tcl flow/top/reports.tcl flow/top/balance.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/cts.odb \
+	flow/top/route_view.tcl $(SLICE_ROUTE)
 top_route_inputs     = flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/grt.odb
 top_final_inputs     = flow/top/final.tcl flow/top/reports.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/route.odb
 top_gds_inputs       = $(TOP_BUILD)/final.def $(SLICE_GDS)
-top_lef_inputs       = flow/top/slice_views.tcl flow/common/platform.tcl flow/common/openroad.tcl \
+top_lef_inputs       = flow/top/slice_views.tcl flow/top/route_view.tcl flow/common/platform.tcl flow/common/openroad.tcl \
 	$(or $(wildcard $(SLICE_BUILD)/final.odb),$(wildcard $(SLICE_BUILD)/pdn.odb),$(SLICE_BUILD)/floorplan.odb)
 top_lib_inputs       = flow/top/slice_views.tcl flow/common/platform.tcl flow/common/openroad.tcl \
 	flow/sdc/wcb_slice.func.sdc \
@@ -61,13 +63,13 @@ top_lib_inputs       = flow/top/slice_views.tcl flow/common/platform.tcl flow/co
 # What each stage needs built first. The slice's databases are hashed but
 # never made from here: they belong to the slice flow.
 top_synth_needs     = $(SLICE_LEF)
-top_floorplan_needs = $(TOP_BUILD)/synth.odb
+top_floorplan_needs = $(TOP_BUILD)/synth.odb $(SLICE_ROUTE)
 top_pdn_needs       = $(TOP_BUILD)/floorplan.odb
 top_place_needs     = $(TOP_BUILD)/pdn.odb
 top_ir_needs        = $(TOP_BUILD)/place.odb
 top_scan_needs      = $(TOP_BUILD)/place.odb
-top_cts_needs       = $(TOP_BUILD)/scan.odb
-top_grt_needs       = $(TOP_BUILD)/cts.odb
+top_cts_needs       = $(TOP_BUILD)/scan.odb $(SLICE_ROUTE)
+top_grt_needs       = $(TOP_BUILD)/cts.odb $(SLICE_ROUTE)
 top_route_needs     = $(TOP_BUILD)/grt.odb
 top_final_needs     = $(TOP_BUILD)/route.odb
 top_gds_needs       = $(TOP_BUILD)/final.odb
@@ -179,12 +181,13 @@ check-floorplan-top: $(TOP_BUILD)/place.odb
 # -----------------------------------------------------------------------------
 # The abstract comes from the slice's grid database (its floorplan before
 # that), the timing models from the placed slice, one corner a session.
-SLICE_VIEW_FILES := $(SLICE_LEF) $(if $(wildcard $(SLICE_BUILD)/place.odb),\
+# The session that writes the abstract also writes the route view.
+SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_ROUTE) $(if $(wildcard $(SLICE_BUILD)/place.odb),\
 	$(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/wcb_slice_$(corner).lib))
 
 slice-views: $(SLICE_VIEW_FILES)
 
-$(SLICE_VIEWS)/wcb_slice.lef: $(SLICE_VIEWS)/lef.inputs
+$(SLICE_VIEWS)/wcb_slice.lef $(SLICE_ROUTE) &: $(SLICE_VIEWS)/lef.inputs
 	$(call top_run,VIEW=lef $(OPENROAD) flow/top/slice_views.tcl,$(SLICE_VIEWS)/lef.log)
 
 $(SLICE_VIEWS)/wcb_slice_%.lib: $(SLICE_VIEWS)/lib.inputs
