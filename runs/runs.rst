@@ -62,6 +62,11 @@ Run  Record                   ENTRIES  Queue    Stage  Parasitics  WNS     TNS  
 27   slice_run27              33       4        route  --          --      --        --      0         3      --     29,150
 27   slice_run27              33       4        final  X           -3.7    -9        +6.0    0         0      7,724  29,278
 27   slice_run27              33       4        final  X           +5.7    0         +9.2    0         0      7,715  29,195
+30   slice_run30              33       4        place  P           +3.0    0         +22.9   --        --     7,186  25,437
+30   slice_run30              33       4        cts    G           -5.1    -9        +3.9    --        --     --     28,705
+30   slice_run30              33       4        grt    G           +3.3    0         -2.6    0         --     --     28,857
+30   slice_run30              33       4        route  --          --      --        --      0         0      --     28,857
+30   slice_run30              33       4        final  X           +31.8   0         +8.7    0         0      7,718  28,993
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -121,6 +126,12 @@ first fix, whose hold repair saw FF alone (sign-off: setup -17.0 ps); the
 second is the fix with SS loaded and the parasitics read before the
 constraints, after the setup trim. That database passed the whole
 ``signoff`` run.
+
+Run 30 (``runs/slice_run30.rst``) redrew the slice at 52% (157.896 by 96.12
+um) and kept 25 to 30 ps of setup margin for the kit update in repair. Its
+cts and grt rows give the figures after each stage's repair, the grt row's
+hold the FF pass, and its final row the database after the trim, which
+gave SIGNOFF PASS.
 
 2 Top
 =====
