@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=flagged", "+test=strong", "+test=ordering", "+test=slices", "+test=registers", "+test=resets", "+test=model_cases", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=flagged,strong", "+test=ordering", "+test=slices", "+test=registers", "+test=resets", "+test=steer", "+test=model_cases", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/wcb_reference.sv",

@@ -9,7 +9,7 @@ corners, the clock and power plans, and the hazards of the design itself. Only
 faults that could be shown with a failing case were reported. Rows R1 to R14
 came from that review. Rows R15 to R20 were found in the same way while the
 specification was written, and rows R21 to R23 by a second review of the
-plan. Rows R24 and R25 came from the slice's timing after its clock tree. The fixes are in the Analcime-WCB Specification
+plan. Rows R24 and R25 came from the slice's timing after its clock tree. Rows R26 to R34 came from a review of the copies of IN1, an architecture change made after the top's first routed runs, against the requirements and the specification alone. The fixes are in the Analcime-WCB Specification
 except where a row says otherwise.
 
 High severity marks lost, repeated or misordered data, a deadlock, or a target
@@ -260,4 +260,67 @@ The findings are listed below.
 |     |        | read -82 ps after the clock tree,    | pipeline model), so the         |                                |
 |     |        | and repair there did not converge.   | selection still sees the picked |                                |
 |     |        |                                      | line.                           |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R26 | high   | IN1 held a write for slice 7 and IN0 | Copies B and C gate their data  | steer run and mutants on the   |
+|     |        | the next one. With one load enable   | by an enable of their own, from | RTL. Flat timing of the first  |
+|     |        | for all copies, slice 7's wr_ready   | their valid flops and their own | top placement with the copies. |
+|     |        | ran about 300 um to the hub's load   | slices' wr_ready. A copy        |                                |
+|     |        | logic and about 210 um back to the   | reloads IN0's write whenever it |                                |
+|     |        | clock gate of copy C, within the 841 | holds no stalled write, and its |                                |
+|     |        | ps top part of a slice output and    | valid bits decide what a slice  |                                |
+|     |        | ahead of a gate clocked early,       | takes (Specification, section   |                                |
+|     |        | against the rule that a gate enable  | 4.5). The load enable reaches   |                                |
+|     |        | comes from a register.               | only the valid bits, with a     |                                |
+|     |        |                                      | budget in section 12.1.         |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R27 | high   | A count that took its stream and     | None needed in the RTL. Copy A  | steer run, case W1 then S.     |
+|     |        | slice from a copy loaded one edge    | is the hub's steer register as  | R1's testbench case.           |
+|     |        | late would let a strongly ordered    | before, and the hold counts the |                                |
+|     |        | write of stream 5 to slice 6 pass a  | write in IN1 for the edge       |                                |
+|     |        | relaxed write of stream 5 to slice 2 | before its count rises. Rule 7  |                                |
+|     |        | directly ahead of it, with that line | now says so.                    |                                |
+|     |        | still open.                          |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R28 | high   | With the valid bits behind the load  | The valid bits have no clock    | steer run: one write then idle |
+|     |        | gate, a single write to slice 6 with | gate, hold only while their     | cycles, reset with a stalled   |
+|     |        | nothing behind it stayed valid, and  | slice's wr_ready is 0 and clear | write, four-state simulation   |
+|     |        | slice 6 took it in every cycle. A    | at the synchronous reset.       | after reset.                   |
+|     |        | reset while a write was stalled      |                                 |                                |
+|     |        | never reached the copies.            |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R29 | medium | Each output of copies B and C is a   | Counted in sections 4.5 and     | Hold at FF and cell count of   |
+|     |        | row from its slices' pins, so every  | 6.2. Each copy output is padded | the first top placement with   |
+|     |        | such slice input misses the 120 ps   | once at the copy, ahead of the  | the copies.                    |
+|     |        | of hold at FF that the top must      | branch to its slices (section   |                                |
+|     |        | keep. About 2,500 hold cells follow, | 12.1).                          |                                |
+|     |        | and more after the kit update bans   |                                 |                                |
+|     |        | the small delay cells.               |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R30 | medium | The path from IN0 to copy C crosses  | Section 12.1 gives it a full    | Flat timing of the first top   |
+|     |        | 290 to 460 um and had no budget, the | period less uncertainty, clock- | placement with the copies.     |
+|     |        | same distance on which the path to   | to-output, setup and derate,    |                                |
+|     |        | slice 7 missed by 589.1 ps.          | with the in_data and in_be pins |                                |
+|     |        |                                      | in the slices' byte order.      |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R31 | low    | Copy A needs 632 flops, not 625, and | Corrected in sections 4.5, 6.2  | Flop count of the top's        |
+|     |        | the totals differed between sections | and 10. The 623rd bit is the    | synthesis.                     |
+|     |        | 4.5 and 6.2. The 623rd bit of the    | merge enable taken at arrival.  |                                |
+|     |        | write was not named, and the scan_en |                                 |                                |
+|     |        | load count was stale.                |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R32 | low    | Sections 1, 4.3, 7.3, 7.5, 8 and     | Updated with the change.        | None. Text only.               |
+|     |        | 12.1 still described the single      |                                 |                                |
+|     |        | broadcast from IN1.                  |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R33 | low    | The lower channel becomes a cell     | The lower channel takes the     | IR drop of the first top       |
+|     |        | area for copy C but had no power     | gather channel's grid, and the  | placement with the copies.     |
+|     |        | straps in the plan, where the gather | grid analysis covers it.        |                                |
+|     |        | channel's cells once dropped 37 mV.  |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R34 | low    | No run stalled IN1, so mutants of a  | A directed run stalls a slice   | steer run, mutants and         |
+|     |        | copy's enable or valid bits would    | of each group. The copies are   | equivalence of the top's       |
+|     |        | survive, and the plan did not say    | separate instances kept apart   | synthesis.                     |
+|     |        | that the three copies stay separate  | in synthesis.                   |                                |
+|     |        | registers, which equivalence by      |                                 |                                |
+|     |        | register name needs.                 |                                 |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+

@@ -17,10 +17,10 @@ cross-slice ordering counts, the release arbiter and the configuration
 registers.
 
 A write enters at the inbound port on the two inner edges of the notch and is
-registered twice in the hub, first in the port register IN0 with its skid
-buffer and then in the steer register IN1. A hash of the line address selects
-the slice. From IN1 the write is broadcast to all eight slices and taken by
-the selected one. There it is compared against every line entry, and it either
+registered twice, first in the hub's port register IN0 with its skid buffer
+and then in the steer register IN1, which has a copy beside each group of
+slices. A hash of the line address selects the slice. Each copy of IN1
+drives its own slices, and the selected slice takes the write. There it is compared against every line entry, and it either
 merges into an open line of its stream or allocates a new entry. Line data is
 written into eight SRAM macros and the byte mask into two more. Closed lines
 whose dependencies have left are picked oldest first, read from the SRAMs and
@@ -157,11 +157,12 @@ The invariants are implemented by seven rules:
    A closed line cannot be hit, so the pick needs nothing from the address
    compare of the same cycle.
 7. For each stream and slice the top counts the writes steered and not yet
-   absorbed or granted. A count rises at the edge that loads the write into
+   absorbed or granted. A count rises one edge after the write loads into
    IN1, falls when the slice reports a merge, and falls when the arbiter grants
    the line. A strongly ordered write waits in IN0 while the count of its
-   stream in any other slice is not zero. The check therefore sees every write
-   ahead of it, including the one in IN1. While the write waits, the top sends
+   stream in any other slice is not zero, or while IN1 holds a write of its
+   stream for another slice whose count has not yet risen. The check therefore
+   sees every write ahead of it, including the one in IN1. While the write waits, the top sends
    a close request for its stream to every slice in every cycle.
 
 3.3 Why the rules hold
@@ -246,8 +247,9 @@ cycle in which the write handshakes at the pins.
 |       |            | registered ``in_ready``. Slice hash, stream enable and the     |
 |       |            | hold check of rule 7.                                          |
 +-------+------------+----------------------------------------------------------------+
-|     2 | top        | IN1, the steer register. The count of the write's stream and   |
-|       |            | slice rises at this load.                                      |
+|     2 | top        | IN1, the steer register, in three copies by slice group        |
+|       |            | (section 4.5). The count of the write's stream and slice rises |
+|       |            | at this load.                                                  |
 +-------+------------+----------------------------------------------------------------+
 |     3 | slice      | S0, the slice input register. Address compare against every    |
 |       |            | entry, hit or allocate, dependency row and closes.             |
@@ -299,7 +301,8 @@ The pipeline has exactly the stalls and bypasses below.
 | stall  | IN0         | ``in_ready`` falls when the second skid entry fills. A       |
 |        |             | strongly ordered write waits here under rule 7.              |
 +--------+-------------+--------------------------------------------------------------+
-| stall  | IN1         | The write waits for the ``wr_ready`` of its slice.           |
+| stall  | IN1         | The write waits for the ``wr_ready`` of its slice, in every  |
+|        |             | copy (section 4.5).                                          |
 +--------+-------------+--------------------------------------------------------------+
 | stall  | slice input | ``wr_ready`` is registered and falls when the free entries   |
 |        |             | are at or below the writes that can still arrive (three).    |
@@ -357,6 +360,50 @@ The last rule is used, so ``rel_ready`` reaches the grant flops as well as the
 pointer and the count. It has 1,176 - 640 - 35 = 501 ps inside the block
 before derate, for a path from the upper edge to the gather channel about
 100 um below it.
+
+4.5 Copies of IN1
+-----------------
+
+IN1 is built as three copies, each beside the bus edges that it drives. Each
+copy holds the whole write, 623 bits (the 622 bits of the inbound write and
+the merge enable taken at arrival), and the valid bits of its own slices,
+and drives only those slices.
+
+=====  ===========  ====================================  ======
+Copy   Slices       Place                                 Flops
+=====  ===========  ====================================  ======
+A      0, 1         the hub, along the bus edges          632
+B      2, 3, 4, 5   the gather channel                    627
+C      6, 7         the channel from y = 101 to 111       625
+=====  ===========  ====================================  ======
+
+Copy A is the hub's steer register as before. It keeps the one-hot target of
+all eight slices and the flag of a write whose count has not yet risen, and
+the counts, the ordering hold and the close requests read it as before (rule
+7, section 3.2). Its data loads under the load enable, which is computed in
+the hub from IN0's valid, the ordering hold and the ``wr_ready`` of the
+slice that IN1's write targets.
+
+Copies B and C keep only the data and the valid bits of their slices. A
+valid bit takes the target on a load, stays set while its slice's
+``wr_ready`` is 0 and clears otherwise. It has no clock gate and is cleared
+by the synchronous reset. The data of a copy is gated by an enable of its
+own, which is 1 whenever none of its valid bits waits on a ``wr_ready`` of
+0. Such a copy reloads IN0's write in every cycle in which it holds no
+stalled write, and its valid bits decide whether a slice takes it, so its
+gate needs nothing from across the die. IN0 stays in the hub and feeds the
+three copies over one set of 623 wires that crosses the line between the
+halves once and then branches to copies B and C. The three copies are kept
+apart in synthesis, which would otherwise merge equal registers, so that
+they keep their register names.
+
+The copies change no cycle. A write is in IN1 in cycle 2 in every copy, and
+the slices see the same ``wr_`` values and ``wr_valid`` as before, so the
+latency of section 12.3 stays at 9 cycles. The path from IN0 to a copy
+crosses the die and has the budget given in section 12.1. A copy's outputs
+are a row from its slices' pins and need hold delay at FF (section 12.1).
+The copies add 1,252 flops and an estimated 2,500 hold cells, against the
+11,214 repair buffers that the single broadcast took in top run 25.
 
 5 Memories
 ==========
@@ -422,11 +469,11 @@ The top's flops are estimated below.
 Item                                                   Flops
 ====================================================  ======
 IN0 skid buffer, two writes                            1,250
-IN1                                                      630
+IN1, three copies (section 4.5)                        1,884
 Counts, 256 counters of 7 bits                         1,792
 Release buffer, two lines of 616 bits                  1,232
 Arbiter, grants, registers, crossings, synchronizers     300
-Total                                                  5,204
+Total                                                  6,458
 ====================================================  ======
 
 With the 8-to-1 gather and the register logic, the estimate is 16,000 cells,
@@ -478,10 +525,12 @@ The top's own logic lies in the regions below.
 ===============  ==========  ==========  ==========================================
 Region           x (um)      y (um)      Contents
 ===============  ==========  ==========  ==========================================
-Hub              0 to 316    158 to 209  IN0, IN1, the counts, the broadcast
-                                         drivers, the gather of slices 0 and 1
-Gather channel   321 to 627  199 to 209  arbiter, grant flops, the gathers of
-                                         slices 2, 4, 6 and of slices 3, 5, 7
+Hub              0 to 316    158 to 209  IN0, IN1 copy A, the counts, the
+                                         gather of slices 0 and 1
+Gather channel   321 to 627  199 to 209  IN1 copy B, arbiter, grant flops, the
+                                         gathers of slices 2, 4, 6 and of
+                                         slices 3, 5, 7
+Lower channel    321 to 627  101 to 111  IN1 copy C
 Release strip    321 to 627  301 to 316  release buffer, the join of the gathers
 ===============  ==========  ==========  ==========================================
 
@@ -489,12 +538,10 @@ Cells stand one row (0.54 um) from a slice, which leaves the gather channel
 8.6 um of rows. The 2.8 um strip between the notch and slices 4 and 6 has
 no rows and is left to wires.
 
-The inbound broadcast leaves the hub, crosses the line x = 316 once and fans
-out in the right half. Each of its 623 bits has one buffer in the channel
-between slices 1 and 2, spread over the channel's height, which drives
-every slice pin of the right half, and the bit's driver stays in the hub.
-Each bit so crosses over slice 2 at its own height on M6 and goes down to
-the slices on M7 (top run 29). All four bus edges of slices 2 to 5 face the gather
+The feed from IN0 to copies B and C of IN1 leaves the hub, crosses the line
+between the halves once and branches to the two channels. Copy A stands
+along the bus edges of slices 0 and 1, copy B in the gather channel and copy
+C in the lower channel, each bit between the pins that it drives. All four bus edges of slices 2 to 5 face the gather
 channel. Slices 6 and 7 reach it over slices 4 and 5 on M7, and slices 0 and 1
 along the hub. The AHB-Lite registers and the fabric side of the crossings are
 placed near the right short edge.
@@ -532,8 +579,8 @@ The pins are placed on the edges below.
 7.5 Wiring across x = 316
 -------------------------
 
-Only the buses of slices 0 and 1 and the inbound broadcast cross the line
-x = 316, about 1,900 wires between y = 158 and 316. On M2 and M4 a track
+Only the buses of slices 0 and 1 and the feed of copies B and C of IN1 cross
+the line x = 316, about 1,900 wires between y = 158 and 316. On M2 and M4 a track
 crosses there only where neither side has a slice, which is the band from
 y = 199 to 209 and the strip from y = 301 to 316. M6 runs over the slices.
 The tracks available are counted below.
@@ -587,9 +634,9 @@ The clocks and their loads are listed below.
 ==============  ========  =======  ==============================================
 Clock           Function  Shift    Loads
 ==============  ========  =======  ==============================================
-``core_clk``    850 MHz   100 MHz  hub, eight slice clock pins, arbiter and
-                                   gather, release buffer, core side of the
-                                   crossings
+``core_clk``    850 MHz   100 MHz  hub, eight slice clock pins, copies of IN1
+                                   in the channels, arbiter and gather,
+                                   release buffer, core side of the crossings
 ``fabric_clk``  400 MHz   100 MHz  AHB-Lite registers, fabric side of the
                                    crossings
 ==============  ========  =======  ==============================================
@@ -699,7 +746,8 @@ ends on the first stage of a synchronizer. ``scan_en`` selects shift and opens
 the clock gates, and ``test_mode`` holds the reset synchronizers released
 during test. Both clocks run at 100 MHz in shift.
 
-At the top ``scan_en`` reaches 5,563 scan flops and the clock gates of both
+At the top ``scan_en`` reaches about 6,800 scan flops (5,563 before the copies
+of IN1) and the clock gates of both
 domains. Its input delay cannot count from the core clock's mean arrival,
 which lies near 800 ps at SS once the top's tree is balanced against the
 slices, since the bound into the fabric domain would then be missed before
@@ -760,9 +808,9 @@ period less the 35 ps setup uncertainty and the 100 ps of skew allowed across
 the hierarchy, which leaves 1,176 - 35 - 100 = 1,041 ps. The slice constraints
 set each port delay to the top's part plus the 100 ps of skew, counted from the
 mean clock arrival at the slice registers. The top takes the larger share
-wherever its part crosses the die, because the broadcast from IN1 reaches all
-eight slices and every slice output runs to the gather, the counts or the
-arbiter. The table gives the split that the slice constraints use.
+wherever its part crosses the die, because the close requests from the hub
+reach all eight slices and every slice output runs to the gather, the counts
+or the arbiter. The table gives the split that the slice constraints use.
 
 =============================  ========  ==========  ==========
 Slice ports                    Top part  Slice part  Port delay
@@ -783,6 +831,17 @@ output queue, which needs the most room inside the slice. For hold, the top
 must keep at least 120 ps on every input path, the 100 ps of skew and the
 20 ps minimum input delay of the slice constraints.
 
+Two top paths of the copies of IN1 (section 4.5) cross the die within one
+cycle. IN0 to copies B and C runs 290 to 460 um from the hub to the channels
+with the ``in_data`` and ``in_be`` pins in the slices' byte order, and has
+1,176 - 35 = 1,141 ps less clock-to-output, setup and the 5% derate, because
+the skew between two of the top's own registers is the tree's, not the
+hierarchy's. The ``wr_ready`` of a slice reaches the hub's load enable and,
+through it, the valid bits of copies B and C within its 841 ps top part. Each
+copy output needs the 120 ps of hold above, from about 40 to 60 ps of its own
+wire at FF, so each is padded once at the copy, ahead of the branch to its
+slices.
+
 In shift mode every slice port has 3.0 ns outside the slice, as the top ports
 have, which leaves either part far more than it needs. Flat timing of both
 netlists with their parasitics judges the cross-boundary paths and the 100 ps
@@ -797,8 +856,9 @@ outline. As an estimate, if wire capacitance is a third of the load on the
 worst paths and load-dependent delay is half of each stage, a 10% rise on M1
 to M3 adds 1,141 x 0.5 x 0.33 x 0.10 = 19 ps to a full-period path, and a 6%
 rise on M4 to M7 adds 11 ps. The slower replacements for banned cells are
-recovered by resizing in the ECO. The measured loss is recorded in the ECO's
-run record in runs/.
+recovered by resizing in the ECO. Slice run 30 measured the wire
+capacitance alone on its final database: setup at SS fell from +31.8 to
++10.5 ps, a loss of 21.3 ps, so the 25 ps margin stands.
 
 12.3 Latency
 ------------
@@ -858,6 +918,19 @@ scripts stay as they are, so that make rebuilds the frozen database.
 |                        | extraction rules and the     | lose most.                  |
 |                        | layer RC                     |                             |
 +------------------------+------------------------------+-----------------------------+
+
+The banned cells in the frozen slice of run 30 are counted below by
+``make check-banned-slice``.
+
+=========================================  =========
+Class                                      Instances
+=========================================  =========
+Inverters below x1                                 0
+Buffers below x1 (``HB4xp67``)                 2,219
+Four-input NAND and NOR                            0
+AOI and OAI of six or more inputs                  0
+SLVT flops                                         0
+=========================================  =========
 
 Hold repair is the part of the update that the setup margin does not cover.
 At FF with 10 ps input slew, HB4xp67 gives about 38 ps at 0.72 fF and BUFx2

@@ -37,6 +37,8 @@ File                                Contents
 ==================================  ==================================================
 
 A run is selected with ``+test=NAME`` and, for the random run, ``+seed=N``.
+Names separated by commas run one after the other in one simulation, as in
+``+test=flagged,strong``.
 ``+trace`` prints every accepted write, every released line and every
 register write.
 
@@ -232,90 +234,108 @@ The bench has twelve runs, given in ``design.json``. They are listed below with
 what they drive, what they check beyond sections 2 and 3, and the findings of
 the Design Review that they cover.
 
-=======================  ==========================================  ==========================================  =========
-Run                      Drives                                      Checks                                      Findings
-=======================  ==========================================  ==========================================  =========
-``test=workload``        32 streams of relaxed writes for 20,000     ``in_ready`` 1 in every cycle, every line   R15
-                         cycles, three lines in four whole, one in   leaves full, prints
-                         four as four 16-byte writes, ``rel_ready``  ``relaxed_writes_per_kcycle``
-                         1, AHB reads of ``OCCUPANCY``
-``test=latency``         one full line into the idle block, to each  latency exactly 9, prints                   R3, R4,
-                         slice, relaxed and strongly ordered;        ``full_line_latency_cycles``; burst lines   R15, R16,
-                         16 back-to-back full lines over all slices  within 10 cycles; one line per cycle (or    R21
-                         and into one slice; 48 closed full lines    per pulse) while closed lines wait; a
-                         released with ``rel_ready`` 1 and pulsed;   line in each of the 200 cycles after the
-                         400 full lines at one write per cycle over  first line of the stream leaves, printed
-                         all slices, with ``rel_ready`` held at 1    as ``full_lines_per_kcycle``; a line in
-                         and then dropped for one to four cycles at  every cycle with ``rel_ready`` 1 while it
-                         a time; two full lines 1 to 8 cycles apart  is dropped; all 400 lines leave; each line
-                         into one slice                              its own address and data
-``test=flagged``         messages of 16 relaxed full lines and a     ordering, prints                            R2
-                         strongly ordered flag, random streams       ``flagged_writes_per_kcycle``
-``test=strong``          one stream, 240 strongly ordered writes,    ordering, prints                            R2
-                         each to another slice                       ``strong_writes_per_kcycle``
-``test=ordering``        directed cases: relaxed then strongly       exact line counts, drain without the        R1, R11,
-                         ordered pairs across and within slices;     timeout, a lone line between 16 (*T* - 1)   R12, R17,
-                         one line written by two streams; merges;    and 16 (*T* + 1) + 32, *E* - 3 to *E*       R23
-                         ``STREAM_ENABLE`` cleared and set;          lines in a slice that holds the port;
-                         ``MERGE_TIMEOUT`` 0, 1 to 8 and 255; one    every rewrite leaves within the bound of
-                         8-byte word rewritten every 10 cycles, 60   rule 5 of section 5.3 after the first
-                         times, at ``MERGE_TIMEOUT`` 1 and 2;        write of its line; exact line counts of
-                         zero-byte writes alone, strongly ordered,   the zero-byte cases
-                         inside and behind open lines, with merging
-                         disabled and across slices, and 400 random
-                         writes of which 30% have no byte enabled;
-                         40 partial lines into one slice; every
-                         slice nearly full at once; 900 random
-                         writes with ``rel_ready`` pulsed and
-                         stopped
-``test=slices``          232 partial lines, 29 in each slice,        every one of the 232 lines timed; exact     R12
-                         closed by their timer; then for each        line counts and ``OCCUPANCY``; only the
-                         slice: open lines of two streams, a         oldest open lines leave a nearly full
-                         strongly ordered write of one of them in    slice; *E* - 3 to *E* lines while the
-                         another slice, second writes to the         slice holds the port; the held full
-                         other's lines, 66 more lines, a rewrite     lines leave in acceptance order; the
-                         of every open line by other streams with    strongly ordered chain leaves in order
-                         ``rel_ready`` at random, strongly ordered   and drains
-                         writes, 150 writes to three lines by
-                         streams in turn with ``rel_ready`` at
-                         random, 90 dependent lines with the
-                         release port stopped, then at random;
-                         48 full lines, then a chain of 48
-                         strongly ordered writes of one stream,
-                         each offered with the release port
-                         stopped until the slice holds the port
-``test=registers``       reset values, read-back, sizes, address     exact read data, ``OCCUPANCY`` exact for
-                         bits 1:0, unmapped and read-only            open lines and 0 when quiet, at most the
-                         addresses, IDLE, BUSY, ``hsel`` 0 and       lines written while held
-                         ``hready`` 0, back-to-back transfers,
-                         open and held lines, register changes
-                         during 1,200 writes
-``test=resets``          core reset alone for 12 cycles and for      no transfer in reset, first-cycle write     R13, R14,
-                         half a cycle in traffic, fabric reset       and AHB access taken, registers kept over   R20, R22
-                         alone in traffic, core reset with open      a core reset, merging follows the fabric
-                         lines; a half-cycle core reset asserted     value after each reset; a write taken at
-                         in a burst of 24 full lines while lines     the first edge of the burst's reset and
-                         leave; a fabric reset asserted during the   fewer than 24 lines leaving; the register
-                         data phase of a register write              write completes at the first fabric edge
-                                                                     and reads its reset value afterwards
-``test=model_cases``     the eight counterexamples of the Murphi     as each case states, and sections 2 and 3   R1, R4,
-                         models, each also a run of its own under                                                R12
-                         the name that the model write-up gives
-                         (for example ``+test=threshold_close``)
-``test=random``          seeds 1 to 3: random streams, mix of        sections 2 and 3                            R1, R4,
-                         relaxed and strongly ordered, 8 lines in                                                R11
-                         3 slices and 20 in a fourth, random
-                         enables, gaps, release modes,
-                         ``STREAM_ENABLE``, ``MERGE_TIMEOUT`` and
-                         polling
-=======================  ==========================================  ==========================================  =========
+=========================  ==========================================  ==========================================  =========
+Run                        Drives                                      Checks                                      Findings
+=========================  ==========================================  ==========================================  =========
+``test=workload``          32 streams of relaxed writes for 20,000     ``in_ready`` 1 in every cycle, every line   R15
+                           cycles, three lines in four whole, one in   leaves full, prints
+                           four as four 16-byte writes, ``rel_ready``  ``relaxed_writes_per_kcycle``
+                           1, AHB reads of ``OCCUPANCY``
+``test=latency``           one full line into the idle block, to each  latency exactly 9, prints                   R3, R4,
+                           slice, relaxed and strongly ordered;        ``full_line_latency_cycles``; burst lines   R15, R16,
+                           16 back-to-back full lines over all slices  within 10 cycles; one line per cycle (or    R21
+                           and into one slice; 48 closed full lines    per pulse) while closed lines wait; a
+                           released with ``rel_ready`` 1 and pulsed;   line in each of the 200 cycles after the
+                           400 full lines at one write per cycle over  first line of the stream leaves, printed
+                           all slices, with ``rel_ready`` held at 1    as ``full_lines_per_kcycle``; a line in
+                           and then dropped for one to four cycles at  every cycle with ``rel_ready`` 1 while it
+                           a time; two full lines 1 to 8 cycles apart  is dropped; all 400 lines leave; each line
+                           into one slice                              its own address and data
+``test=flagged,strong``    messages of 16 relaxed full lines and a     ordering, prints                            R2
+                           strongly ordered flag, random streams;      ``flagged_writes_per_kcycle`` and
+                           then one stream, 240 strongly ordered       ``strong_writes_per_kcycle``
+                           writes, each to another slice
+``test=ordering``          directed cases: relaxed then strongly       exact line counts, drain without the        R1, R11,
+                           ordered pairs across and within slices;     timeout, a lone line between 16 (*T* - 1)   R12, R17,
+                           one line written by two streams; merges;    and 16 (*T* + 1) + 32, *E* - 3 to *E*       R23
+                           ``STREAM_ENABLE`` cleared and set;          lines in a slice that holds the port;
+                           ``MERGE_TIMEOUT`` 0, 1 to 8 and 255; one    every rewrite leaves within the bound of
+                           8-byte word rewritten every 10 cycles, 60   rule 5 of section 5.3 after the first
+                           times, at ``MERGE_TIMEOUT`` 1 and 2;        write of its line; exact line counts of
+                           zero-byte writes alone, strongly ordered,   the zero-byte cases
+                           inside and behind open lines, with merging
+                           disabled and across slices, and 400 random
+                           writes of which 30% have no byte enabled;
+                           40 partial lines into one slice; every
+                           slice nearly full at once; 900 random
+                           writes with ``rel_ready`` pulsed and
+                           stopped
+``test=slices``            232 partial lines, 29 in each slice,        every one of the 232 lines timed; exact     R12
+                           closed by their timer; then for each        line counts and ``OCCUPANCY``; only the
+                           slice: open lines of two streams, a         oldest open lines leave a nearly full
+                           strongly ordered write of one of them in    slice; *E* - 3 to *E* lines while the
+                           another slice, second writes to the         slice holds the port; the held full
+                           other's lines, 66 more lines, a rewrite     lines leave in acceptance order; the
+                           of every open line by other streams with    strongly ordered chain leaves in order
+                           ``rel_ready`` at random, strongly ordered   and drains
+                           writes, 150 writes to three lines by
+                           streams in turn with ``rel_ready`` at
+                           random, 90 dependent lines with the
+                           release port stopped, then at random;
+                           48 full lines, then a chain of 48
+                           strongly ordered writes of one stream,
+                           each offered with the release port
+                           stopped until the slice holds the port
+``test=registers``         reset values, read-back, sizes, address     exact read data, ``OCCUPANCY`` exact for
+                           bits 1:0, unmapped and read-only            open lines and 0 when quiet, at most the
+                           addresses, IDLE, BUSY, ``hsel`` 0 and       lines written while held
+                           ``hready`` 0, back-to-back transfers,
+                           open and held lines, register changes
+                           during 1,200 writes
+``test=resets``            core reset alone for 12 cycles and for      no transfer in reset, first-cycle write     R13, R14,
+                           half a cycle in traffic, fabric reset       and AHB access taken, registers kept over   R20, R22
+                           alone in traffic, core reset with open      a core reset, merging follows the fabric
+                           lines; a half-cycle core reset asserted     value after each reset; a write taken at
+                           in a burst of 24 full lines while lines     the first edge of the burst's reset and
+                           leave; a fabric reset asserted during the   fewer than 24 lines leaving; the register
+                           data phase of a register write              write completes at the first fabric edge
+                                                                       and reads its reset value afterwards
+``test=steer``             one full line to slices 1, 3 and 6 of the   exact line counts; one line 9 cycles after  R26, R27,
+                           idle block, then 200 idle cycles; slices    acceptance after idle cycles; S after W1's  R28, R34
+                           0, 4 and 7 filled with partial lines with   line and W2 in a line of its own; the
+                           ``rel_ready`` 0 until they hold the         write behind W2 refused while W1 waits;
+                           inbound port, with relaxed writes for the   the write offered across each reset taken
+                           other two groups behind the stalled write,  in the first cycle of ``in_ready``; the
+                           then with a strongly ordered write of the   strongly ordered write after a reset with
+                           stalled stream behind it while the slice    a stalled slice leaves within 64 cycles
+                           drains one line in 12 cycles; W1, S and W2  and the one offered across a reset after
+                           (a relaxed 16-byte write of stream 5, a     exactly 9; after each stall and reset, a
+                           strongly ordered full line of stream 5 to   strongly ordered full line of every
+                           another group, a write to W1's line) for    stream used leaves 9 cycles after
+                           six pairs of groups, and with W1 stalled    acceptance, from each group
+                           in IN1 in slices 1, 3 and 6; core resets
+                           with slices 1, 5 and 6 stalled; a
+                           strongly ordered full line offered across
+                           a core reset after open lines of its
+                           stream in every group
+``test=model_cases``       the eight counterexamples of the Murphi     as each case states, and sections 2 and 3   R1, R4,
+                           models, each also a run of its own under                                                R12
+                           the name that the model write-up gives
+                           (for example ``+test=threshold_close``)
+``test=random``            seeds 1 to 3: random streams, mix of        sections 2 and 3                            R1, R4,
+                           relaxed and strongly ordered, 8 lines in                                                R11
+                           3 slices and 20 in a fourth, random
+                           enables, gaps, release modes,
+                           ``STREAM_ENABLE``, ``MERGE_TIMEOUT`` and
+                           polling
+=========================  ==========================================  ==========================================  =========
 
 Every reset in a run is asserted mid-cycle, 30% of a core period after an
 edge for the core reset and 45% of a fabric period after an edge for the
-fabric reset. All runs together took 10.1 s of simulation on the RTL with
+fabric reset. All runs together took 6.1 s of simulation on the RTL with
 Verilator in the last ``signoff`` run, which shared the machine with other
-jobs, of the 40 s allowed. The longest was the workload run, at 3.2 s, and
-the ``slices`` run took 1.7 s for 17,006 core cycles.
+jobs, of the 40 s allowed. The longest was the workload run, at 1.3 s, and
+the ``steer`` run took 0.7 s for 18,619 core cycles.
 
 5 Results
 =========
@@ -488,6 +508,48 @@ An earlier RTL released back-to-back full lines of one slice at two lines in
 four cycles, which the latency run caught. The revised slice output queue
 passes it.
 
+The ``steer`` run was added with the three copies of IN1 (Specification,
+section 4.5). All twelve runs pass on the RTL with the copies and on the RTL
+of commit 76cc0c6, which has the single steer register. On both, the longest
+inbound stall of the run was 66 cycles. A monitor built apart from
+the project showed that every stall case ends in the intended state on the
+RTL with the copies. A relaxed write for another group loads IN1 at the edge
+where the stalled write is taken, or the strongly ordered write waits in IN0
+and nothing loads, and each reset is asserted while IN1 waits for slice 1, 5
+or 6.
+
+The 24 cases of the run were then run one at a time on the RTL with the
+copies, where all pass, and on four copies of that RTL built apart from the
+project, each with one fault in the steer logic. The faults and the cases
+that fail are listed below.
+
+==================================  ====================================  ===========================
+Fault                               Cases that fail                       Other runs that fail
+==================================  ====================================  ===========================
+A valid bit of copies B and C       strongly ordered write behind a       ``slices``
+stays set for one cycle after its   stall in slices 4 and 7, W1 stalled
+slice takes a write that had        in slices 3 and 6
+stalled
+No count for a write that stalls    the six stall cases, W1 stalled in    ``ordering``, ``slices``,
+in its first cycle in IN1           slices 1, 3 and 6                     ``model_cases``
+A stalled write in copies B and C   reset with slice 5 or 6 stalled       none
+survives the core reset
+The valid bits of copies B and C    all but the single line to slice 1    all eleven
+change only when IN1 loads (R28)
+==================================  ====================================  ===========================
+
+With the first fault, the extra cycle delivered the strongly ordered write S
+waiting in IN0 to the stalled slice as well, because that copy's data had
+already reloaded from IN0, and a second full line at S's address left. The
+second fault let S of stream 5 leave before W1 where W1 waited in IN1, and in
+the stall cases the strongly ordered full lines sent after the drain were
+held, because the count of the uncounted write fell below zero at its grant.
+With the third fault the write stalled at the reset left after it as a line
+with no pending write, and the line count of the case was one too high. The
+fourth fault repeated a single write to slice 3 or 6 until the model saw a
+line with nothing pending. Cases whose stalled slice is 0 or 1 cannot see
+the first and third faults, which are in copies B and C only.
+
 6 Readings of the Interface
 ===========================
 
@@ -564,6 +626,12 @@ The testbench leaves the items below unchecked.
   the ``slices`` run (section 6.1).
 - Scan, ``test_mode`` and the crossings' internal timing are not exercised.
 - ``OCCUPANCY`` during traffic is checked only for range.
+- Every fill of the ``steer`` run fails unless the slice holds the inbound
+  port, but which write waits in IN1 and which in IN0 when the stall ends is
+  shown at the ports only for W1, because the write behind W2 must then be
+  refused. The other cases were confirmed once by the monitor of section 5,
+  so a change in the number of writes that a slice takes can move them
+  without a failure.
 - The ``gatesim`` check has run only on the slice's synthesized netlist,
   which has no scan chains. It has not run on the slice's final netlist,
   which has not been built yet, nor on the top's netlists.

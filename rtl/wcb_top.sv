@@ -118,20 +118,20 @@ module wcb_top
   // ---------------------------------------------------------------------------
   // Inbound steering
   // ---------------------------------------------------------------------------
-  logic [STREAMS-1:0][SLICES-1:0] pending_nonzero;
-  logic                           count_increment;
-  logic [STREAMS-1:0]             count_streams;
-  logic [SLICES-1:0]              count_slices;
-  logic [SLICES-1:0]              wr_valid;
-  logic [SLICES-1:0]              wr_ready;
-  logic [DATA_BITS-1:0]           wr_data;
-  logic [LINE_BYTES-1:0]          wr_be;
-  logic [ADDR_BITS-1:0]           wr_addr;
-  logic [STREAM_BITS-1:0]         wr_stream;
-  logic                           wr_relaxed;
-  logic                           wr_merge_en;
-  logic                           close_valid;
-  logic [STREAM_BITS-1:0]         close_stream;
+  logic [STREAMS-1:0][SLICES-1:0]     pending_nonzero;
+  logic                               count_increment;
+  logic [STREAMS-1:0]                 count_streams;
+  logic [SLICES-1:0]                  count_slices;
+  logic [SLICES-1:0]                  wr_valid;
+  logic [SLICES-1:0]                  wr_ready;
+  logic [SLICES-1:0][DATA_BITS-1:0]   wr_data;
+  logic [SLICES-1:0][LINE_BYTES-1:0]  wr_be;
+  logic [SLICES-1:0][ADDR_BITS-1:0]   wr_addr;
+  logic [SLICES-1:0][STREAM_BITS-1:0] wr_stream;
+  logic [SLICES-1:0]                  wr_relaxed;
+  logic [SLICES-1:0]                  wr_merge_en;
+  logic                               close_valid;
+  logic [STREAM_BITS-1:0]             close_stream;
 
   wcb_top_inbound u_inbound (
     .core_clk        (core_clk),
@@ -220,12 +220,12 @@ module wcb_top
       .core_rst_n        (core_reset_n),
       .wr_valid          (wr_valid[k]),
       .wr_ready          (wr_ready[k]),
-      .wr_data           (wr_data),
-      .wr_be             (wr_be),
-      .wr_addr           (wr_addr),
-      .wr_stream         (wr_stream),
-      .wr_relaxed        (wr_relaxed),
-      .wr_merge_en       (wr_merge_en),
+      .wr_data           (wr_data[k]),
+      .wr_be             (wr_be[k]),
+      .wr_addr           (wr_addr[k]),
+      .wr_stream         (wr_stream[k]),
+      .wr_relaxed        (wr_relaxed[k]),
+      .wr_merge_en       (wr_merge_en[k]),
       .out_count         (out_count[k]),
       .out_pop           (out_pop[k]),
       .out_data          (out_data[k]),

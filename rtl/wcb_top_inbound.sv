@@ -5,35 +5,35 @@
 module wcb_top_inbound
   import wcb_pkg::*;
 (
-  input  logic                           core_clk,
-  input  logic                           core_rst_n,
-  input  logic                           scan_en,
+  input  logic                               core_clk,
+  input  logic                               core_rst_n,
+  input  logic                               scan_en,
 
-  input  logic                           in_valid,
-  output logic                           in_ready,
-  input  logic [DATA_BITS-1:0]           in_data,
-  input  logic [LINE_BYTES-1:0]          in_be,
-  input  logic [ADDR_BITS-1:0]           in_addr,
-  input  logic [STREAM_BITS-1:0]         in_stream,
-  input  logic                           in_relaxed,
+  input  logic                               in_valid,
+  output logic                               in_ready,
+  input  logic [DATA_BITS-1:0]               in_data,
+  input  logic [LINE_BYTES-1:0]              in_be,
+  input  logic [ADDR_BITS-1:0]               in_addr,
+  input  logic [STREAM_BITS-1:0]             in_stream,
+  input  logic                               in_relaxed,
 
-  input  logic [STREAMS-1:0]             stream_enable,
-  input  logic [STREAMS-1:0][SLICES-1:0] pending_nonzero,
-  output logic                           count_increment,
-  output logic [STREAMS-1:0]             count_streams,
-  output logic [SLICES-1:0]              count_slices,
+  input  logic [STREAMS-1:0]                 stream_enable,
+  input  logic [STREAMS-1:0][SLICES-1:0]     pending_nonzero,
+  output logic                               count_increment,
+  output logic [STREAMS-1:0]                 count_streams,
+  output logic [SLICES-1:0]                  count_slices,
 
-  output logic [SLICES-1:0]              wr_valid,
-  input  logic [SLICES-1:0]              wr_ready,
-  output logic [DATA_BITS-1:0]           wr_data,
-  output logic [LINE_BYTES-1:0]          wr_be,
-  output logic [ADDR_BITS-1:0]           wr_addr,
-  output logic [STREAM_BITS-1:0]         wr_stream,
-  output logic                           wr_relaxed,
-  output logic                           wr_merge_en,
+  output logic [SLICES-1:0]                  wr_valid,
+  input  logic [SLICES-1:0]                  wr_ready,
+  output logic [SLICES-1:0][DATA_BITS-1:0]   wr_data,
+  output logic [SLICES-1:0][LINE_BYTES-1:0]  wr_be,
+  output logic [SLICES-1:0][ADDR_BITS-1:0]   wr_addr,
+  output logic [SLICES-1:0][STREAM_BITS-1:0] wr_stream,
+  output logic [SLICES-1:0]                  wr_relaxed,
+  output logic [SLICES-1:0]                  wr_merge_en,
 
-  output logic                           close_valid,
-  output logic [STREAM_BITS-1:0]         close_stream
+  output logic                               close_valid,
+  output logic [STREAM_BITS-1:0]             close_stream
 );
 
   typedef struct packed {
@@ -191,8 +191,10 @@ module wcb_top_inbound
   end
 
   // ---------------------------------------------------------------------------
-  // IN1 steer register
+  // IN1 copy A, in the hub
   // ---------------------------------------------------------------------------
+  // The counts, the hold and the close requests read only this copy, which
+  // keeps the target of all eight slices.
   assign in1_busy = |(in1_target & ~wr_ready);
   assign load     = head_valid & ~hold & ~in1_busy;
 
@@ -234,14 +236,73 @@ module wcb_top_inbound
   assign count_slices    = in1_target;
 
   // ---------------------------------------------------------------------------
-  // Broadcast to the slices
+  // Slices 0 and 1 from copy A
   // ---------------------------------------------------------------------------
-  assign wr_valid    = in1_target;
-  assign wr_data     = in1.data;
-  assign wr_be       = in1.be;
-  assign wr_addr     = in1.addr;
-  assign wr_stream   = in1.stream;
-  assign wr_relaxed  = in1.relaxed;
-  assign wr_merge_en = in1.merge_en;
+  for (genvar k = 0; k < 2; k++) begin : gen_copy_a
+    assign wr_valid[k]    = in1_target[k];
+    assign wr_data[k]     = in1.data;
+    assign wr_be[k]       = in1.be;
+    assign wr_addr[k]     = in1.addr;
+    assign wr_stream[k]   = in1.stream;
+    assign wr_relaxed[k]  = in1.relaxed;
+    assign wr_merge_en[k] = in1.merge_en;
+  end
+
+  // ---------------------------------------------------------------------------
+  // IN1 copies B and C, in the channels
+  // ---------------------------------------------------------------------------
+  // A copy reloads IN0's write in every cycle in which it holds no stalled
+  // write, and its valid bits decide what a slice takes. Each valid bit equals
+  // the matching bit of in1_target.
+
+  // Slices 2 to 5, in the gather channel
+  wcb_top_steer #(
+    .TARGETS (4)
+  ) u_in1_b (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .load          (load),
+    .head_target   (head_target[5:2]),
+    .head_data     (head.data),
+    .head_be       (head.be),
+    .head_addr     (head.addr),
+    .head_stream   (head.stream),
+    .head_relaxed  (head.relaxed),
+    .head_merge_en (head.merge_en),
+    .wr_valid      (wr_valid[5:2]),
+    .wr_ready      (wr_ready[5:2]),
+    .wr_data       (wr_data[5:2]),
+    .wr_be         (wr_be[5:2]),
+    .wr_addr       (wr_addr[5:2]),
+    .wr_stream     (wr_stream[5:2]),
+    .wr_relaxed    (wr_relaxed[5:2]),
+    .wr_merge_en   (wr_merge_en[5:2])
+  );
+
+  // Slices 6 and 7, in the lower channel
+  wcb_top_steer #(
+    .TARGETS (2)
+  ) u_in1_c (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .load          (load),
+    .head_target   (head_target[7:6]),
+    .head_data     (head.data),
+    .head_be       (head.be),
+    .head_addr     (head.addr),
+    .head_stream   (head.stream),
+    .head_relaxed  (head.relaxed),
+    .head_merge_en (head.merge_en),
+    .wr_valid      (wr_valid[7:6]),
+    .wr_ready      (wr_ready[7:6]),
+    .wr_data       (wr_data[7:6]),
+    .wr_be         (wr_be[7:6]),
+    .wr_addr       (wr_addr[7:6]),
+    .wr_stream     (wr_stream[7:6]),
+    .wr_relaxed    (wr_relaxed[7:6]),
+    .wr_merge_en   (wr_merge_en[7:6])
+  );
 
 endmodule

@@ -832,7 +832,22 @@ module wcb_tb;
     fabric_wait(8);
     core_wait(2);
 
-    case (test_name)
+    // A run can chain tests, as +test=flagged,strong does
+    begin
+      int first;
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++)
+        if (index == test_name.len() || test_name[index] == ",") begin
+          run_test(test_name.substr(first, index - 1));
+          first = index + 1;
+        end
+    end
+
+    finish_test();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":  test_workload();
       "latency":   test_latency();
       "flagged":   test_flagged();
@@ -841,6 +856,7 @@ module wcb_tb;
       "registers": test_registers();
       "resets":    test_resets();
       "slices":    test_slices();
+      "steer":     test_steer();
       "random":    test_random();
 
       // Counterexamples of the Murphi models, together or one at a time
@@ -853,11 +869,9 @@ module wcb_tb;
       "entry_reuse_after_pick":     case_entry_reuse_after_pick();
       "merge_back_to_back":         case_merge_back_to_back();
       "held_write_closes_lines":    case_held_write_closes_lines();
-      default:     fail($sformatf("unknown test %s", test_name));
+      default:     fail($sformatf("unknown test %s", name));
     endcase
-
-    finish_test();
-  end
+  endtask
 
   task automatic finish_test();
     release_mode = RELEASE_ON;

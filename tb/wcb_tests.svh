@@ -1483,6 +1483,309 @@ task automatic case_held_write_closes_lines();
 endtask
 
 // =============================================================================
+// steer: stalls of the IN1 steer register in each slice group, and resets
+// =============================================================================
+// Slices by group of the steer register: 0 and 1, 2 to 5, 6 and 7
+function automatic int steer_group(int slice);
+  return slice < 2 ? 0 : (slice < 6 ? 1 : 2);
+endfunction
+
+// Every line of the run gets an index of its own
+int steer_lines = 0;
+
+function automatic bit [39:0] steer_line(int region, int slice);
+  steer_lines++;
+  return wcb_line(region, steer_lines, slice);
+endfunction
+
+task automatic test_steer();
+  watchdog_ns  = $realtime + 80000.0;
+  release_mode = RELEASE_ON;
+
+  steer_single_line(1, 1'b1);
+  steer_single_line(3, 1'b0);
+  steer_single_line(6, 1'b1);
+  steer_single_line(6, 1'b0);
+
+  steer_stall_behind(0, '{3, 6});
+  steer_stall_behind(4, '{1, 7});
+  steer_stall_behind(7, '{2, 1});
+  steer_stall_held(0, 5, 7);
+  steer_stall_held(4, 6, 0);
+  steer_stall_held(7, 0, 3);
+
+  steer_strong_pair(0, 3, 1'b0);
+  steer_strong_pair(1, 7, 1'b0);
+  steer_strong_pair(3, 0, 1'b0);
+  steer_strong_pair(2, 6, 1'b0);
+  steer_strong_pair(6, 1, 1'b0);
+  steer_strong_pair(7, 4, 1'b0);
+  steer_strong_pair(1, 4, 1'b1);
+  steer_strong_pair(3, 7, 1'b1);
+  steer_strong_pair(6, 0, 1'b1);
+
+  steer_reset_stalled(1, 4, 3.0 * core_period);
+  steer_reset_stalled(5, 6, 0.5 * core_period);
+  steer_reset_stalled(6, 2, 12.0 * core_period);
+
+  steer_strong_after_reset(0.5 * core_period, 6);
+  steer_strong_after_reset(3.0 * core_period, 2);
+endtask
+
+// Partial writes to distinct lines of one slice with the release port
+// stopped, until the slice holds the inbound port for 16 cycles. Each can be
+// followed by a write of another stream to the slices in behind, in turn, so
+// that such a write waits in IN0 behind whichever write stalls in IN1.
+task automatic steer_fill(int slice, int stream, int behind[$] = {}, int behind_stream = 0);
+  int index;
+
+  release_mode = RELEASE_OFF;
+  stall_limit  = 100000;
+  index        = 0;
+  while (stall_cycles < 16 && index < 3 * WCB_ENTRIES) begin
+    if (send_queue.size() == 0) begin
+      void'(send(steer_line('hD0, slice), stream, 1'b1, chunk_be(index % 4)));
+      if (behind.size() > 0)
+        void'(send(steer_line('hD1, behind[index % behind.size()]), behind_stream, 1'b1, chunk_be(index % 4)));
+      index++;
+    end
+    core_wait(1);
+  end
+  if (stall_cycles < 16)
+    fail($sformatf("%0d partial lines into slice %0d with the release port stopped did not hold the inbound port",
+                   index, slice));
+endtask
+
+// A strongly ordered full line of each stream, alone in the idle block,
+// leaves exactly 9 cycles after acceptance only while no other slice counts
+// a write of its stream. One line goes to a slice of each group.
+task automatic steer_counts_clear(int streams[$], string what);
+  int       slices[3] = '{1, 2, 7};
+  wcb_write probe;
+
+  core_wait(4);
+  foreach (streams[index])
+    foreach (slices[group]) begin
+      probe = send(steer_line('hD2, slices[group]), streams[index], 1'b0, '1);
+      drain(60);
+      if (!probe.released)
+        fail($sformatf("%s: strongly ordered full line of stream %0d to slice %0d held, a count of the stream is not 0",
+                       what, streams[index], wcb_slice_of(probe.addr)));
+      else if (probe.release_cycle - probe.accept_cycle != 9)
+        fail($sformatf("%s: strongly ordered full line of stream %0d to slice %0d left after %0d cycles, expected 9",
+                       what, streams[index], wcb_slice_of(probe.addr), probe.release_cycle - probe.accept_cycle));
+      core_wait(2);
+    end
+endtask
+
+// One full line, then idle cycles: exactly one line, at the latency of an
+// idle block
+task automatic steer_single_line(int slice, bit relaxed);
+  wcb_write write;
+  int       mark;
+
+  mark  = model.lines_released;
+  write = send(steer_line('hD3, slice), 12, relaxed, '1);
+  wait_sent();
+  core_wait(200);
+  expect_lines(mark, 1, $sformatf("one full line to slice %0d (relaxed %0d), then 200 idle cycles", slice, relaxed));
+  if (write.released && write.release_cycle - write.accept_cycle != 9)
+    fail($sformatf("full line to slice %0d (relaxed %0d) left %0d cycles after acceptance, expected 9",
+                   slice, relaxed, write.release_cycle - write.accept_cycle));
+endtask
+
+// A full slice stalls IN1 while a relaxed write of another stream waits in
+// IN0 behind it, for slices of the other two groups in turn
+task automatic steer_stall_behind(int slice, int behind[$]);
+  int stream;
+  int accepted;
+  int mark;
+
+  stream = 20 + steer_group(slice);
+  set_registers(WCB_ENABLE_RESET, 8'd4);
+  mark     = model.lines_released;
+  accepted = model.writes_accepted;
+  steer_fill(slice, stream, behind, stream + 4);
+  core_wait(24);
+  release_mode = RELEASE_ON;
+  wait_sent();
+  stall_limit = 1000;
+  drain(1500);
+  expect_lines(mark, model.writes_accepted - accepted,
+               $sformatf("slice %0d stalled with writes for slices %0d and %0d behind", slice, behind[0], behind[1]));
+  steer_counts_clear('{stream, stream + 4}, $sformatf("after slice %0d stalled", slice));
+endtask
+
+// A full slice stalls IN1 while a strongly ordered write of the stalled
+// stream waits in IN0, so that nothing loads IN1 in the cycle in which the
+// slice takes the stalled write. The slice drains one line in 12 cycles,
+// slower than it takes writes, so that each write in IN1 waits for an entry.
+task automatic steer_stall_held(int slice, int strong_slice, int relaxed_slice);
+  int stream;
+  int accepted;
+  int mark;
+
+  stream = 20 + steer_group(slice);
+  set_registers(WCB_ENABLE_RESET, 8'd4);
+  mark     = model.lines_released;
+  accepted = model.writes_accepted;
+  steer_fill(slice, stream);
+  void'(send(steer_line('hD4, strong_slice), stream, 1'b0, '1));
+  void'(send(steer_line('hD4, relaxed_slice), stream + 8, 1'b1, bytes_be(0, 7)));
+  core_wait(24);
+  release_mode   = RELEASE_PULSE;
+  release_period = 12;
+  wait_sent();
+  release_mode = RELEASE_ON;
+  stall_limit  = 1000;
+  drain(1500);
+  expect_lines(mark, model.writes_accepted - accepted,
+               $sformatf("slice %0d stalled with a strongly ordered write for slice %0d behind", slice, strong_slice));
+  steer_counts_clear('{stream, stream + 8}, $sformatf("after slice %0d stalled behind a strongly ordered write", slice));
+endtask
+
+// A relaxed 16-byte write W1 of stream 5, directly followed by a strongly
+// ordered full line S of stream 5 to a slice of another group and by a
+// relaxed write W2 to W1's line. S waits for W1's line, and W2 starts a line
+// of its own, which the next strongly ordered write of the stream closes.
+// With stalled set, W1's slice is full of another stream's open lines and W1
+// waits in IN1 with S behind it.
+task automatic steer_strong_pair(int first_slice, int strong_slice, bit stalled);
+  wcb_write  first;
+  wcb_write  ordered;
+  wcb_write  second;
+  wcb_write  behind;
+  bit [39:0] addr;
+  int        taken;
+  int        accepted;
+  int        mark;
+  string     what;
+
+  what = $sformatf("W1 to slice %0d, S to slice %0d%s", first_slice, strong_slice, stalled ? ", W1 stalled" : "");
+  set_registers(WCB_ENABLE_RESET, 8'd255);
+
+  // Writes that the empty slice takes before it holds the port. IN0 then
+  // holds the last two of them, and IN1 the one before.
+  taken = 0;
+  if (stalled) begin
+    accepted = model.writes_accepted;
+    steer_fill(first_slice, 30);
+    taken        = model.writes_accepted - accepted;
+    release_mode = RELEASE_ON;
+    stall_limit  = 1000;
+    flush_streams(32'h1 << 30);
+    release_mode = RELEASE_OFF;
+    stall_limit  = 100000;
+  end
+
+  mark     = model.lines_released;
+  accepted = model.writes_accepted;
+  for (int index = 0; index < taken - 3; index++)
+    void'(send(steer_line('hD0, first_slice), 30, 1'b1, chunk_be(index % 4)));
+  addr    = steer_line('hD5, first_slice);
+  first   = send(addr, 5, 1'b1, chunk_be(0));
+  ordered = send(steer_line('hD5, strong_slice), 5, 1'b0, '1);
+  second  = send(addr, 5, 1'b1, chunk_be(1));
+
+  // The same fill again leaves W1 in IN1 and S and W2 in IN0, so the port
+  // refuses the write behind them
+  if (stalled) begin
+    behind = send(steer_line('hD0, first_slice), 30, 1'b1, chunk_be(3));
+    wait_accepted(second, 400);
+    core_wait(24);
+    if (behind.id >= 0)
+      fail($sformatf("%s: the write behind W2 was taken, so W1 did not wait in IN1", what));
+    release_mode = RELEASE_ON;
+    wait_sent();
+    stall_limit = 1000;
+    flush_streams(32'h1 << 30);
+  end
+  flush_streams(32'h1 << 5);
+  expect_lines(mark, model.writes_accepted - accepted, what);
+  if (!first.released || !ordered.released || !second.released)
+    fail($sformatf("%s: W1, S or W2 did not leave", what));
+  else begin
+    if (ordered.release_cycle <= first.release_cycle)
+      fail($sformatf("%s: S left in cycle %0d, W1 in cycle %0d", what, ordered.release_cycle, first.release_cycle));
+    if (second.release_cycle == first.release_cycle)
+      fail($sformatf("%s: W2 merged into W1's line after S", what));
+  end
+endtask
+
+// Core reset while a write waits in IN1 for its full slice. The write never
+// leaves. The write offered across the reset is taken in the first cycle of
+// in_ready, and a strongly ordered write of the stalled stream to another
+// group follows it with more traffic.
+task automatic steer_reset_stalled(int slice, int strong_slice, real width);
+  wcb_write ordered;
+  int       stream;
+  int       accepted;
+  int       mark;
+  string    what;
+
+  what   = $sformatf("core reset with slice %0d stalled", slice);
+  stream = 20 + steer_group(slice);
+  set_registers(WCB_ENABLE_RESET, 8'd4);
+  steer_fill(slice, stream);
+  core_wait(8);
+
+  mark     = model.lines_released;
+  accepted = model.writes_accepted;
+  core_reset_pulse(width);
+  release_mode = RELEASE_ON;
+  ordered = send(steer_line('hD6, strong_slice), stream, 1'b0, '1);
+  for (int index = 0; index < 16; index++)
+    void'(send(steer_line('hD6, index % WCB_SLICES), 16 + index % 4, index % 5 != 4,
+               index % 3 == 0 ? '1 : chunk_be(index % 4)));
+  wait_in_ready(20);
+  if (!first_ready_taken)
+    fail($sformatf("%s: write offered across the reset not taken in the first cycle of in_ready", what));
+  wait_sent();
+  stall_limit = 1000;
+  drain(600);
+  expect_lines(mark, model.writes_accepted - accepted, what);
+  if (!ordered.released)
+    fail($sformatf("%s: strongly ordered write of stream %0d after the reset did not leave", what, stream));
+  else if (ordered.release_cycle - ordered.accept_cycle > 64)
+    fail($sformatf("%s: strongly ordered write of stream %0d after the reset left after %0d cycles",
+                   what, stream, ordered.release_cycle - ordered.accept_cycle));
+
+  #(round_trip);
+  steer_counts_clear('{stream, 16, 17, 18, 19}, what);
+endtask
+
+// Open lines of one stream in every group, a core reset, and a strongly
+// ordered full line of that stream offered while the reset lasts. It is
+// taken in the first cycle of in_ready and, with every count cleared by the
+// reset, leaves at the latency of an idle block.
+task automatic steer_strong_after_reset(real width, int slice);
+  int       open_slices[3] = '{0, 4, 7};
+  wcb_write ordered;
+
+  set_registers(WCB_ENABLE_RESET, 8'd255);
+  foreach (open_slices[index])
+    void'(send(steer_line('hD7, open_slices[index]), 9, 1'b1, chunk_be(index)));
+  wait_sent();
+  core_wait(12);
+
+  fork
+    core_reset_pulse(width);
+    begin
+      core_wait(1);
+      ordered = send(steer_line('hD7, slice), 9, 1'b0, '1);
+    end
+  join
+  wait_in_ready(20);
+  if (!first_ready_taken)
+    fail("strongly ordered write offered across the core reset not taken in the first cycle of in_ready");
+  drain(100);
+  if (ordered.released && ordered.release_cycle - ordered.accept_cycle != 9)
+    fail($sformatf("strongly ordered full line in the first cycle after a core reset left after %0d cycles, expected 9",
+                   ordered.release_cycle - ordered.accept_cycle));
+  #(round_trip);
+endtask
+
+// =============================================================================
 // random: streams, ordering, byte enables and backpressure at random
 // =============================================================================
 task automatic test_random();

@@ -79,6 +79,15 @@ foreach module $gather_modules {
 }
 
 # -----------------------------------------------------------------------------
+# Copies of IN1
+# -----------------------------------------------------------------------------
+# The three copies hold the same write, each beside its own slices. Their
+# flops are marked keep to stop a merge of equal registers. Copy A is marked
+# too, because a merge keeps a marked flop and moves the loads of an unmarked
+# one onto it.
+yosys setattr -set keep 1 wcb_top_inbound*/w:in1* %ci1 {wcb_top_inbound*/t:$dff} %i {wcb_top_steer*/t:$dff}
+
+# -----------------------------------------------------------------------------
 # Generic synthesis, flat but for the gathers
 # -----------------------------------------------------------------------------
 yosys synth -top wcb_top -flatten -noabc
