@@ -8,6 +8,7 @@ set build $::env(TOP_BUILD)
 read_db $build/pdn.odb
 source flow/top/setup.tcl
 source flow/top/checks.tcl
+source flow/top/route_view.tcl
 read_constraints flow/sdc/wcb_top.func.sdc
 
 set block [ord::get_db_block]
@@ -27,12 +28,19 @@ check_top_constraints $asynchronous_inputs
 # every fence and diverges (GPL-0305), and a fence that takes in the notch
 # did not converge with timing and routability on. The pins and the slices'
 # bus edges pull the units into the hub, the channels and the release strip.
-# The routability loop stops once the weighted congestion is down to 1.2.
-# With the one-row halo it went on for 15 rounds to 1.11 and, after it
-# reverted to its best snapshot, the placement diverged twice (HPWL from
-# 1.2e6 to 1.5e7 um), where run 25 had ended at 1.13.
-global_placement -density $place_density -timing_driven -routability_driven \
-    -routability_target_rc_metric 1.2
+# The placement is timing-driven only. With the copies of IN1, its
+# routability rounds diverged in every trial of run 30 (HPWL from 1.5e6 to
+# 1.6e7 um), with a congestion target of 1.2 or 1.4, with or without timing,
+# and global routing judges congestion instead. PLACE_OPTIONS replaces the
+# options for a trial. The placer runs on the route view, with M6 whole over
+# the slices.
+set place_options {-timing_driven}
+if {[info exists ::env(PLACE_OPTIONS)]} {
+    set place_options $::env(PLACE_OPTIONS)
+}
+swap_to_route_view
+global_placement -density $place_density {*}$place_options
+swap_to_slice_view
 
 # -----------------------------------------------------------------------------
 # Merge-enable lookup beside the port
@@ -199,26 +207,99 @@ if {$moved_joins < 616} {
 puts "gather joins: $moved_joins gates and [expr {[dict size $join_slots] - $moved_joins}] buffers moved to the slots"
 
 # -----------------------------------------------------------------------------
-# One crossing of the inbound broadcast
+# Copies of IN1 beside their slices
 # -----------------------------------------------------------------------------
-# In run 26, 1,277 nets ran from the hub into the right half across x = 318
-# to 324 um, against about 1,200 horizontal tracks within the hub's height,
-# and about 1,100 of them belonged to the 623-bit broadcast. The placer had
-# pulled most of its drivers toward the six right-hand slices, and repair
-# gave those slices separate branches across the hub's end. Each bit now
-# gets one buffer for every slice pin of the right half, and a driver in the
-# right half is moved back to the hub's end. With the buffers at the hub's
-# end (run 27) the branches to slices 6 and 7 took the 2.8 um strip beside
-# the notch (864 overflow there); spread along the gather channel (run 28)
-# the nets from the hub to them and their trees to the far column ran
-# horizontally within the hub's height again (M6 overflow 3,314). The
-# global router gives M6 over a slice about half of its tracks (capacity 4
-# in a 0.57 um cell against 8 in the channels), so the 51 um of the hub's
-# height cannot carry the crossing. The buffers now stand in the channel
-# between slices 1 and 2, spread over its 92 um height, so that each bit
-# crosses x = 316 um at its own height over slice 2 on M6 and goes down to
-# slices 2, 4 and 6 (and 3, 5 and 7) on M7, which the slices leave free.
-# Timing repair runs without buffer removal
+# Each copy flop, with the inverters and buffers between it and the slice
+# pins, stands at the mean of the pins that it drives, held within the rows
+# of its channel. Copy A serves slices 0 and 1 from the hub, copy B slices 2
+# to 5 from the gather channel and copy C slices 6 and 7 from the lower
+# channel. They are moved after global placement and legalized with the
+# rest. Fixed at these places during global placement, each flop and its
+# inverter overfilled their density bin, and the placer's overflow stopped
+# at 0.13.
+proc slice_loads {inst} {
+    set pins  {}
+    set chain {}
+    set nets  {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            if {[[$cell getMaster] isBlock]} {
+                lappend pins $load
+            } elseif {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && [$cell getName] ni $chain} {
+                lappend chain [$cell getName]
+                lappend nets [[$cell findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $pins $chain]
+}
+
+proc slice_box {index} {
+    return [[[ord::get_db_block] findInst "gen_slice\\\[$index\\\].u_slice"] getBBox]
+}
+
+set halo      [ord::microns_to_dbu [expr {$macro_halo + 0.6}]]
+set hub_top   [expr {[[slice_box 0] yMin] - $halo}]
+set hub_low   [expr {[[$block getDieArea] yMax] / 2 + $halo}]
+set copy_rows [dict create \
+    a [list $hub_low $hub_top] \
+    b [list [expr {[[slice_box 4] yMax] + $halo}] [expr {[[slice_box 2] yMin] - $halo}]] \
+    c [list [expr {[[slice_box 6] yMax] + $halo}] [expr {[[slice_box 4] yMin] - $halo}]]]
+
+set copy_counts [dict create a 0 b 0 c 0]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [$inst getName]
+    if {[string match {u_inbound.in1*} $name]} {
+        set copy a
+    } elseif {![regexp {^u_inbound\.u_in1_([bc])\.} $name -> copy]} {
+        continue
+    }
+    lassign [slice_loads $inst] pins chain
+    if {![llength $pins]} continue
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    lassign [dict get $copy_rows $copy] row_low row_high
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {max($row_low, min($row_high, $y / [llength $pins]))}]
+    foreach cell [concat [list $inst] [lmap cell_name $chain {$block findInst $cell_name}]] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    dict incr copy_counts $copy
+}
+dict for {copy count} $copy_counts {
+    if {$count < 600} {
+        utl::error FLW 51 "copy [string toupper $copy] of IN1 has $count flops that drive slice pins, fewer than 600"
+    }
+}
+puts "IN1 copies beside their slices: [dict get $copy_counts a] flops of copy A, [dict get $copy_counts b] of copy B, [dict get $copy_counts c] of copy C"
+
+# -----------------------------------------------------------------------------
+# One crossing of the feed of copies B and C
+# -----------------------------------------------------------------------------
+# The feed from IN0 to copies B and C crosses into the right half once. In
+# run 26, 1,277 nets ran from the hub into the right half across x = 318 to
+# 324 um, against about 1,200 horizontal tracks within the hub's height,
+# where the placer and repair gave each right-hand slice its own branch.
+# Each feed bit gets one buffer in the channel between slices 1 and 2,
+# spread over that channel's height, which drives both copies, so that each
+# bit crosses over slice 2 at its own height on M6 and goes down to the
+# channels on M7. A driver that the placer pulled into the right half is
+# moved back to the hub's end. Timing repair runs without buffer removal
 # from here on, which would join the two sides again. The buffers cannot be
 # dont_touch, because repair_design then stops on the net before them
 # (RSZ-3006).
@@ -238,23 +319,22 @@ set channel_y0  [expr {[[$upper_slice getBBox] yMin] + [ord::microns_to_dbu $spa
 set channel_y1  [expr {[[$upper_slice getBBox] yMax] - [ord::microns_to_dbu $span_end]}]
 set buffer_master [[ord::get_db] findMaster $crossing_buffer]
 
-proc broadcast_nets {} {
+proc feed_nets {} {
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [string match wr_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                dict set nets [[$iterm getNet] getName] [$iterm getNet]
-            }
+        if {![regexp {^u_inbound\.u_in1_[bc]\.} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        set data [$inst findITerm D]
+        if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+            dict set nets [[$data getNet] getName] [$data getNet]
         }
     }
     return [dict values $nets]
 }
 
-# The placer's timing-driven rounds already buffered the broadcast. Those
+# The placer's timing-driven rounds already buffered the feed. Those
 # buffers are removed, so that each bit is one net again.
 set tree_buffers [dict create]
-foreach net [broadcast_nets] {
+foreach net [feed_nets] {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set inst [$driver getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} break
@@ -262,16 +342,16 @@ foreach net [broadcast_nets] {
         set net [[$inst findITerm A] getNet]
     }
 }
-puts "inbound broadcast: [dict size $tree_buffers] placement buffers removed"
+puts "IN1 feed: [dict size $tree_buffers] placement buffers removed"
 if {[dict size $tree_buffers]} {
     remove_buffers {*}[dict values $tree_buffers]
 }
 
-# Bits with slice pins on both sides of the hub's end
+# Bits with loads on both sides of the hub's end
 set crossing_nets {}
-foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [broadcast_nets]] {
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [feed_nets]] {
     if {[$net getFirstOutput] eq "NULL"} {
-        utl::error FLW 49 "broadcast net [$net getName] has no driver"
+        utl::error FLW 49 "feed net [$net getName] has no driver"
     }
     set near 0
     set far  {}
@@ -289,7 +369,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 }
 set count [llength $crossing_nets]
 if {$count < 600} {
-    utl::error FLW 50 "$count broadcast bits cross into the right half from the hub, fewer than 600"
+    utl::error FLW 50 "$count feed bits of copies B and C cross into the right half from the hub, fewer than 600"
 }
 
 set columns $crossing_buffer_columns
@@ -304,7 +384,7 @@ foreach entry $crossing_nets {
         incr right_drivers
     }
 
-    set name   broadcast_crossing_$index
+    set name   feed_crossing_$index
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set output [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $net
@@ -319,7 +399,7 @@ foreach entry $crossing_nets {
     $buffer setPlacementStatus PLACED
     incr index
 }
-puts "inbound broadcast: $count crossing buffers in the channel between slices 1 and 2, $right_drivers drivers moved from the right half to the hub's end"
+puts "IN1 feed: $count crossing buffers in the channel between slices 1 and 2, $right_drivers drivers moved from the right half to the hub's end"
 
 # -----------------------------------------------------------------------------
 # Port buffers and electrical repair
@@ -395,7 +475,8 @@ report_group $report "Outstanding counts"       -to [get_cells {u_pending.gen_st
 report_group $report "Release arbiter"          -to [get_cells {u_release.grant* u_release.above_mask*}]
 report_group $report "Gather from slices 0, 1"  -from $near_slices -to [get_cells u_release.slot*]
 report_group $report "Gather from slices 6, 7"  -from $low_slices -to [get_cells u_release.slot*]
-report_group $report "Inbound broadcast"        -from [get_cells u_inbound.in1*] -to $far_slices
+report_group $report "IN1 feed"                 -from [get_cells u_inbound.head*] -to [get_cells {u_inbound.u_in1_b.* u_inbound.u_in1_c.*}]
+report_group $report "IN1 copies to slices"     -from [get_cells {u_inbound.in1* u_inbound.u_in1_b.* u_inbound.u_in1_c.*}] -to [get_cells gen_slice*]
 report_group $report "Worst path"
 
 # Where each unit landed: 5th, 50th and 95th percentile of its cells' x and

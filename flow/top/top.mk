@@ -43,7 +43,7 @@ top_floorplan_inputs = flow/top/floorplan.tcl flow/top/route_view.tcl $(TOP_SETU
 	$(TOP_BUILD)/synth.odb $(wildcard $(SLICE_LIB)) $(SLICE_ROUTE)
 top_pdn_inputs       = flow/top/pdn.tcl $(TOP_SETUP) $(TOP_CHECKS) $(TOP_BUILD)/floorplan.odb
 top_place_inputs     = flow/top/place.tcl $(TOP_SETUP) $(TOP_CHECKS) flow/sdc/wcb_top.func.sdc \
-	$(TOP_BUILD)/pdn.odb $(wildcard $(SLICE_LIB))
+	$(TOP_BUILD)/pdn.odb $(wildcard $(SLICE_LIB)) flow/top/route_view.tcl $(SLICE_ROUTE)
 top_ir_inputs        = flow/top/ir.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
 top_scan_inputs      = flow/top/scan.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
 top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/top/balance.tcl flow/slice/clock_gates.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
@@ -65,7 +65,7 @@ top_lib_inputs       = flow/top/slice_views.tcl flow/common/platform.tcl flow/co
 top_synth_needs     = $(SLICE_LEF)
 top_floorplan_needs = $(TOP_BUILD)/synth.odb $(SLICE_ROUTE)
 top_pdn_needs       = $(TOP_BUILD)/floorplan.odb
-top_place_needs     = $(TOP_BUILD)/pdn.odb
+top_place_needs     = $(TOP_BUILD)/pdn.odb $(SLICE_ROUTE)
 top_ir_needs        = $(TOP_BUILD)/place.odb
 top_scan_needs      = $(TOP_BUILD)/place.odb
 top_cts_needs       = $(TOP_BUILD)/scan.odb $(SLICE_ROUTE)
