@@ -106,7 +106,7 @@ The findings are listed below.
 |     |        | left pin channels of 6.4 um, each    | stand on the bus edge, with 10  | per channel, and global route  |
 |     |        | holding 144 slice pins, 208 macro    | um channels, and the two mask   | without overflow.              |
 |     |        | pins and at least 216 flops, 55 to   | macros stand behind them        |                                |
-|     |        | 73% full.                            | (Specification, section 7.6).   |                                |
+|     |        | 73% full.                            | (Specification, section 7.8).   |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+
 | R11 | high   | With ``rel_ready`` registered, the   | The read pointer and count of   | Testbench runs with one-cycle  |
 |     |        | release stage popped on the old      | the release buffer take the raw | and long ``rel_ready`` pulses. |
@@ -157,7 +157,7 @@ The findings are listed below.
 |     |        | slice 0 leave at one line in two     | it, and ``ENTRIES``, set from   | model.                         |
 |     |        | cycles, slice 0 fills and the        | the placed count, absorbs the   |                                |
 |     |        | inbound port stalls. The             | size (Specification, sections   |                                |
-|     |        | requirements ask for back-to-back    | 4.4 and 7.6).                   |                                |
+|     |        | requirements ask for back-to-back    | 4.4 and 7.8).                   |                                |
 |     |        | releases.                            |                                 |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+
 | R17 | medium | The Interface (section 5.3, rule 5)  | The bound must count the lines  | Pipeline model, and a          |

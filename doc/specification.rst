@@ -374,7 +374,7 @@ Copy   Slices       Place                                 Flops
 =====  ===========  ====================================  ======
 A      0, 1         the hub, along the bus edges          632
 B      2, 3, 4, 5   the gather channel                    627
-C      6, 7         the channel from y = 101 to 111       625
+C      6, 7         the lower channel                     625
 =====  ===========  ====================================  ======
 
 Copy A is the hub's steer register as before. It keeps the one-hot target of
@@ -476,15 +476,42 @@ Arbiter, grants, registers, crossings, synchronizers     300
 Total                                                  6,458
 ====================================================  ======
 
-With the 8-to-1 gather and the register logic, the estimate is 16,000 cells,
-against the planned 18,000.
+With the 8-to-1 gather and the register logic, the first estimate was
+16,000 cells, against the 18,000 of the requirements. Synthesis of the RTL
+with the copies of IN1 measured 6,825 flops and 29,197 cells of the top's
+own, itemized by unit below (top run 30).
+
+=============================================  ======  ======
+Unit                                           Cells   Flops
+=============================================  ======  ======
+Counts and merge reports (``u_pending``)       13,861   2,109
+Inbound, IN0, IN1 and its copies               7,469    3,214
+(``u_inbound``)
+Release buffer and arbiter (``u_release``)     3,934    1,252
+Column gathers                                 3,199        0
+Registers and crossings                        646        240
+Reset synchronizers                            88          10
+Total                                          29,197   6,825
+=============================================  ======  ======
+
+The planned count of the top's own cells is therefore about 29,000 at
+synthesis. Placement removes the synthesis buffers and adds repair buffers,
+which in top run 30 brought the count to 39,681 with 11,591 repair buffers,
+and the clock tree and its repair to 44,032. The repair buffers serve the
+long wires of the release port, the counts and the feed of the copies of IN1
+across the die.
 
 6.3 Die
 -------
 
-The outline is 632 by 316 um less the 316 by 158 um notch, or 149,784 um2.
-The eight slices take 8 x 13,616 = 108,928 um2, which leaves 40,856 um2 for
-the hub, the channels, the strips and the margins.
+The outline follows from the slice. Two slices of 157.896 um with 5 um
+margins and a 10 um channel give a half width of 335.8 um, and three rows
+of 96.12 um with two channels, a margin and a 15 um strip give 328.4 um. The
+larger, rounded up to 78 rows of 4.32 um, sets the height at 336.96 um, so
+the outline is 673.92 by 336.96 um (227,086 um2 as a bounding box) less the
+336.96 by 168.48 um notch, or 170,314 um2. The eight slices take 8 x 15,177
+= 121,416 um2, which leaves 48,898 um2 for the hub, the channels, the strips
+and the margins.
 
 7 Floorplan
 ===========
@@ -494,27 +521,30 @@ the hub, the channels, the strips and the margins.
 
 The die is a 2:1 rectangle with its lower-left quarter removed for the
 transaction-layer neighbour. It is drawn as a six-point polygon with corners
-at (0, 158), (316, 158), (316, 0), (632, 0), (632, 316) and (0, 316) um. Where
+at (0, 168.48), (336.96, 168.48), (336.96, 0), (673.92, 0), (673.92, 336.96)
+and (0, 336.96) um. Where
 a step cannot take a polygon, the full rectangle is used with the notch
 blocked for placement and routing.
 
 7.2 Slices
 ----------
 
-The slices stand in three rows with 10 um channels. Their lower-left corners
-and orientations are given below.
+The slices stand in three rows with 10 um channels, each origin rounded
+down onto the site, row and M3 to M5 track grids, which leaves 9.72 um
+between neighbours. Their lower-left corners and orientations are given
+below.
 
 =====  ======  ======  ===========  ========  ==================================
 Slice  x (um)  y (um)  Orientation  Bus edge  Bus edge faces
 =====  ======  ======  ===========  ========  ==================================
-0           5     209  R0           lower     the hub
-1         163     209  R0           lower     the hub
-2         321     209  R0           lower     the gather channel
-3         479     209  R0           lower     the gather channel
-4         321     107  MX           upper     the gather channel
-5         479     107  MX           upper     the gather channel
-6         321       5  MX           upper     the channel from y = 97 to 107
-7         479       5  MX           upper     the channel from y = 97 to 107
+0         4.8   216.0  R0           lower     the hub
+1       172.4   216.0  R0           lower     the hub
+2       340.0   216.0  R0           lower     the gather channel
+3       507.6   216.0  R0           lower     the gather channel
+4       340.0   110.2  MX           upper     the gather channel
+5       507.6   110.2  MX           upper     the gather channel
+6       340.0     4.3  MX           upper     the lower channel
+7       507.6     4.3  MX           upper     the lower channel
 =====  ======  ======  ===========  ========  ==================================
 
 7.3 Top-level regions
@@ -525,17 +555,17 @@ The top's own logic lies in the regions below.
 ===============  ==========  ==========  ==========================================
 Region           x (um)      y (um)      Contents
 ===============  ==========  ==========  ==========================================
-Hub              0 to 316    158 to 209  IN0, IN1 copy A, the counts, the
+Hub              0 to 340    168 to 216  IN0, IN1 copy A, the counts, the
                                          gather of slices 0 and 1
-Gather channel   321 to 627  199 to 209  IN1 copy B, arbiter, grant flops, the
+Gather channel   340 to 665  206 to 216  IN1 copy B, arbiter, grant flops, the
                                          gathers of slices 2, 4, 6 and of
                                          slices 3, 5, 7
-Lower channel    321 to 627  101 to 111  IN1 copy C
-Release strip    321 to 627  301 to 316  release buffer, the join of the gathers
+Lower channel    340 to 665  100 to 110  IN1 copy C
+Release strip    340 to 665  312 to 337  release buffer, the join of the gathers
 ===============  ==========  ==========  ==========================================
 
 Cells stand one row (0.54 um) from a slice, which leaves the gather channel
-8.6 um of rows. The 2.8 um strip between the notch and slices 4 and 6 has
+8.6 um of rows. The 3.0 um strip between the notch and slices 4 and 6 has
 no rows and is left to wires.
 
 The feed from IN0 to copies B and C of IN1 leaves the hub, crosses the line
@@ -576,28 +606,70 @@ The pins are placed on the edges below.
 | ``scan_``, ``test_mode``                     | the lower edge of the right half     |
 +----------------------------------------------+--------------------------------------+
 
-7.5 Wiring across x = 316
--------------------------
+7.5 Wiring budget
+-----------------
 
-Only the buses of slices 0 and 1 and the feed of copies B and C of IN1 cross
-the line x = 316, about 1,900 wires between y = 158 and 316. On M2 and M4 a track
-crosses there only where neither side has a slice, which is the band from
-y = 199 to 209 and the strip from y = 301 to 316. M6 runs over the slices.
-The tracks available are counted below.
+The top's buses meet the slices at four cuts. A slice leaves only M6 for
+horizontal wires and M7 for vertical ones over it, and the channels and
+strips have every layer. The tracks of a cut are its length over a slice on
+M6, and its length in a channel on M2 (39 nm, the router's pitch), M4 (48
+nm) and M6 (64 nm). These are the capacities that the global router gives
+since it builds its grid on the route view of the slice (section 7.7): top
+run 30 read 4.62 million M6 resources against 4.64 million on M7 at the
+same pitch.
 
-=====  ==========================  ==========  ======
-Layer  Pitch                       Band (um)   Tracks
-=====  ==========================  ==========  ======
-M2     7 tracks per 270 nm row     25             648
-M4     48 nm                       25             520
-M6     64 nm                       158          2,468
-Total                                           3,636
-=====  ==========================  ==========  ======
+The wires planned across each cut are given below.
 
-The crossing is therefore about 52% full, and at least 730 of the wires must
-use M6. The top's global route and its congestion map in runs/ judge it.
+==========================  ===========================================  =====
+Cut                         Buses                                        Wires
+==========================  ===========================================  =====
+x = 340 um, y = 168 to 337  gather output of slices 0 and 1 (621), feed  1,400
+                            of copies B and C (623), close requests,
+                            merge reports, grants, wr_ready,
+                            configuration and resets (about 150)
+Gather channel, x = 502 um  outputs of copy B (627), feed of copy B        950
+                            east of the cut (about 312), arbiter
+                            controls (about 12)
+Lower channel, x = 502 um   outputs of copy C (625), feed of copy C        940
+                            east of the cut (about 312)
+Release strip, x = 502 um   gather output of slices 0 and 1 east of the    350
+                            cut (about 310), release controls
+==========================  ===========================================  =====
 
-7.6 Slice floorplan
+The tracks of each cut by layer, and the share of them that the planned
+wires would take if every wire used that layer alone, are given below. A
+cut is planned within 80% of the tracks of one layer at most, so each bus
+is given the layer in parentheses.
+
+==========================  ==========  =====  =====  =====  ============================
+Cut                         Band (um)   M2     M4     M6     Planned share
+==========================  ==========  =====  =====  =====  ============================
+x = 340 um                  168.5         886    720  2,632  53% (M6, feed and gather)
+Gather channel, x = 502 um  201.9         249    202  3,155  30% (M6 over slices 2 and 4)
+Lower channel, x = 502 um   201.9         249    202  3,155  30% (M6 over slices 6 and 4)
+Release strip, x = 502 um   24.8 (+96)    636    517  1,889  19% (M6)
+==========================  ==========  =====  =====  =====  ============================
+
+The gather channel and the lower channel cannot carry the outputs of their
+copies of IN1 in their own rows, which hold 454 tracks on M2 and M4 against
+about 950 wires. Those wires run on M6 over the neighbouring slices and come
+down to the bus edges on M7. The first global route with the copies (top run
+30) ended with 164 overflowed tracks, 104 of them in the gather channel on
+the outputs of copy B and the column gathers, where the wires still come down
+through the channel's own rows.
+
+7.7 Route view of the slice
+---------------------------
+
+The global router halves the capacity of M6 over every gcell where a block
+has an M5 obstruction, because the pad of the M6 to M7 via makes M6 a
+transition layer for it (runs/top_m6_capacity.rst). The top's full global
+routes are therefore made with the slices on a copy of their abstract
+without the M5 obstruction (``wcb_slice_route``), while an obstruction of
+the top keeps M5 closed over each slice. Every database that a stage writes
+holds the real abstract.
+
+7.8 Slice floorplan
 -------------------
 
 The eight data macros stand in one row along the bus edge, 19.494 um apart,

@@ -200,6 +200,9 @@ Run  Record                Stage   Parasitics  WNS      TNS       Hold    Overfl
 29   top_run29             scan    P           +10.7    0         -26.2   --        --      --       38,220
 29   top_run29             cts     G           -16.3    --        -55.1   yes       --      --       41,444
 29   top_run29             grt     G           -150.5   -18,080   -72.8   2,181     --      --       41,550
+30   top_run30             place   P           -63.2    -12,959   +8.5    --        --      127,773  39,681
+30   top_run30             cts     G           -44.2    -5,762    -37.7   yes       --      128,913  44,032
+30   top_run30             grt     G           -81.0    -22,539   -62.9   164       --      128,922  44,118
 ===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -276,3 +279,10 @@ Run 28 spread those buffers along the gather channel and set a transition
 limit before the placement stage's repair, and was stopped at global
 routing (``runs/top_run28.rst``). Its grt row gives the figures after the
 balance on the routes.
+
+Run 29 put the broadcast buffers in the channel between slices 1 and 2 and
+was stopped at global routing (``runs/top_run29.rst``). Run 30 is the first
+run with IN1 in three copies, on the views of slice run 30, with full global
+routes on the route view of the slice (``runs/top_run30.rst``). Its placement
+is timing-driven only, and its grt row gives the figures after the balance
+on the routes.
