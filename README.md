@@ -11,66 +11,48 @@ notched 2:1 outline.
 
 ![Routed slice](runs/wcb_slice_route.png)
 
-The routed slice (run 27): eight data SRAMs along the bus edge with their
+The routed slice (run 30): eight data SRAMs along the bus edge with their
 pin channels, the two mask copies at the far edge behind data SRAMs 0 and
 7, flops in dark blue and logic in light blue.
 
 ![Top after its clock tree](runs/wcb_top_place.png)
 
-The top of run 26 after its clock tree: the eight slices, the notch at the
+The top of run 30 after its clock tree: the eight slices, the notch at the
 lower left, the hub between the notch and the upper slice row, the gather
-channel between the right-hand rows and the release strip along the upper
-edge.
+channel between the right-hand rows, the lower channel and the release strip
+along the upper edge.
 
 ## Status
 
 The design is **not signed off**. The slice has passed its own whole
-`signoff` run; the top has not, and the slice's utilization misses its
-target.
+`signoff` run at its target utilization; the top has not.
 
-The slice (run 27, `runs/slice_run27.rst`) gave **SIGNOFF PASS** for
-`wcb_slice` (27 checks, setup +5.6 ps at SS and hold +9.2 ps at FF in the
-functional mode). Its last short went with two changes: the clock stage no
-longer leaves a register on a leaf buffer across an SRAM when a leaf of the
-same gate stands on its side, and the fix stage blocks M5 over each SRAM's
-right edge, where the router had twice come down onto the end of an SRAM
-supply stripe. The ECO, fix and final stages read the parasitics before the
-constraints, so that the port budgets' reference register is the one that
-sign-off chooses, and a trim in the final stage moves 29 cells on nearly
-failing input paths to SLVT without touching a wire. The project's scan
-shift, four-state simulation and SLVT share pass on it. The utilization is
-57.50% against 52% (own check, missed): the top's outline fixes the slice's
-size, and the clock tree, hold repair and the simpler gates brought the
-cells to 5,289 um2.
+The slice (run 30, `runs/slice_run30.rst`) gave **SIGNOFF PASS** for
+`wcb_slice` (28 checks, setup +32.8 ps at SS and hold +8.5 ps at FF in the
+functional mode) with its outline redrawn at 52% from run 27's measured
+cell area: 157.896 by 96.12 um (15,177 um2, within the 15,200 um2 goal),
+utilization 51.98% (own check). Repair keeps 25 to 30 ps of setup for the
+kit update, and `scripts/kit_update.py` measured its wire capacitance at
+21.3 ps of setup on that database (+31.8 to +10.5 ps). The project's scan
+shift, four-state simulation, SLVT share and utilization checks pass on it.
 
-The top's last routed database is still run 25's (`runs/top_run25.rst`):
-33,634 router violations, mostly in the gather channel and where the hub
-meets the right half, core setup -291.9 ps, hold -59.0 ps, and a first
-whole `signoff` run with 17 checks passed. Since then the slices' scan
-inputs are held at 0 in the equivalence and RTL checks beside `scan_en`,
-with which both pass on run 25's netlist, and `scan_en` has a buffer tree
-of its own (+341.9 ps against the one-period bound on run 25's placement).
-Run 26 (`runs/top_run26.rst`) took a one-row halo, no rows beside the
-notch and wider M5 straps to global routing, where the overflow fell from
-1,383 to 985. About as many nets cross from the hub into the right half
-(1,302) as there are tracks within the hub's height, the pending counters'
-clock taps arrive about 90 ps late on the routes (198.0 ps of skew across
-the hierarchy), and repair on the routes stopped with EST-0104, so no
-detailed route was started. Runs 27 and 28 (`runs/top_run27.rst`,
-`runs/top_run28.rst`) gave each broadcast bit one buffer for the right
-half. At the hub's end, the nets across the crossing fell from 1,277 to 681
-and the skew across the hierarchy on the routes to 57.5 ps, but the
-branches to slices 6 and 7 took the strip beside the notch (overflow
-3,463). Spread along the gather channel, with a transition limit in
-placement, the overflow moved onto M6 across the channel between slice
-columns 2 and 3 and back to the crossing (4,733). The global router gives
-M6 over a slice about half of its tracks, so run 29 (`runs/top_run29.rst`),
-the first top run on the signed-off slice's views, put the broadcast
-buffers in the channel between slices 1 and 2, where each bit crosses over
-slice 2 at its own height: overflow 2,181 (M6 1,568), setup -150.5 ps and
-hold -72.8 ps on the global routes, and core skew across the hierarchy
-78.3 ps at SS and 99.9 ps at FF there. The top's routing remains the main
-open item.
+The top's last routed database is still run 25's (`runs/top_run25.rst`),
+with 33,634 router violations. Since then, the global router's halving of
+M6 over the slices was traced to its transition-layer rule
+(`runs/top_m6_capacity.rst`): it halves M6 over any block with an M5
+obstruction. Full global routes now run on a copy of the slice abstract
+without that obstruction while the top blocks M5 over each slice. IN1 is
+held in three copies by slice group, reviewed first (rows R26 to R34 of the
+design review) and tested by a directed run of IN1 stalls. Top run 30
+(`runs/top_run30.rst`), on slice run 30's views, brought the global-route
+overflow from 2,181 (run 29) to 164, with setup -81.0 ps and hold -62.9 ps
+on the routes and core skew across the hierarchy of 73.6 ps at SS and
+75.9 ps at FF there. Its detailed route had not ended when this was
+written. The global placer's routability rounds diverged in every trial
+with the copies, so the top is placed timing-driven only. The top's own
+cell count (29,197 at synthesis, 44,032 after the clock tree) is far above
+the 18,000 of the requirements, and the flow's grid analysis reads up to
+4.73% of drop against the notch's edge (estimate).
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
@@ -88,27 +70,28 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Relaxed write throughput | at least 950 writes per 1,000 cycles | 1,000 | testbench `+test=workload`, commit 110e42e |
 | Full-line latency | at most 10 cycles | 9 | testbench `+test=latency`, commit 110e42e |
 | Full-line release rate | one line per cycle | 1,000 lines per 1,000 cycles | testbench `+test=latency`, commit 110e42e |
-| Data-then-flag throughput | recorded | 676.2 writes per 1,000 cycles | testbench `+test=flagged`, commit 110e42e |
-| Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=strong`, commit 110e42e |
+| Data-then-flag throughput | recorded | 676.2 writes per 1,000 cycles | testbench `+test=flagged,strong`, commit a32b88c |
+| Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=flagged,strong`, commit a32b88c |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passed; 30 of 30 mutants, 20 of 20 in control logic | `signoff --only mutants`, commit 2b498cb |
-| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice runs 23e, 23r, 26 and 27, `signoff` (gatesim), commits 65fa603, 23e5ed9, 9e8d95c and 4744cc3 |
-| Slice size | about 24,000 cells and 10 macros | 25,387 placed cells with scan, 10 macros (ENTRIES = 33), with the AND-OR gates of five inputs or more left out of mapping (run 23r: 24,681); 28,593 after the tree and its repair, 29,195 in the final database | slice runs 26 and 27, commits 57108dc and 4744cc3 |
-| Slice utilization | 52% | 57.50% in the final database (own check, missed; run 26: 57.42%) | slice run 27 |
+| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice runs 23e, 23r, 26, 27 and 30, `signoff` (gatesim), commits 65fa603, 23e5ed9, 9e8d95c, 4744cc3 and de0aee4 |
+| Slice size | about 24,000 cells and 10 macros | 25,437 placed cells with scan, 10 macros (ENTRIES = 33), with the AND-OR gates of five inputs or more left out of mapping; 28,705 after the tree and its repair, 28,993 in the final database | slice run 30, commit de0aee4 |
+| Slice utilization | 52% | 51.98% in the final database (own check, passed; run 27: 57.50%) | slice run 30, commit de0aee4 |
+| Slice outline | at most 15,200 um2 (locked goal) | 15,177 um2 (157.896 by 96.12 um) | slice run 30, `signoff` (goals), commit de0aee4 |
 | Slice setup at placement | within about 5% of the period (-59 ps) | 0.0 ps on global-route parasitics | slice runs 20 and 22 |
-| SLVT share, slice | at most 28% of cells | 1.0% (287 of 29,195 cells) after the swaps and the trim (own check) | slice run 27 |
+| SLVT share, slice | at most 28% of cells | 1.5% (427 of 28,993 cells) after the swaps and the trim (own check) | slice run 30 |
 | SLVT share, top | at most 28% of cells | 0.3% (100 of 39,779 cells) (own check) | top run 25 |
 | Channels between slices | at most 10 um | widest 9.72 um (own check) | top run 25 |
-| Slice after the clock tree | no negative slack | +0.9 ps setup on global-route parasitics after repair, no overflow | slice run 27, `runs/slice_run27.rst` |
-| Slice routing | no DRC error | run 27: 3 detailed-route violations after the route stage and 0 after the fix stage; `signoff` routing, LVS and DRC passed (run 26: one M4 short) | slice run 27, `runs/slice_run27.rst`, commit 4744cc3 |
-| Slice timing, routed | no negative slack | run 27: +5.7 ps setup at SS and +9.2 ps hold at FF on the extraction (flow report); `signoff` +5.6 ps and +9.2 ps, clocks and electrical passed in both modes | slice run 27, `runs/slice_run27.rst`, commit 4744cc3 |
-| Top's own size | about 18,000 cells | 36,122 placed without taps (11,214 repair buffers), 39,684 after the clock tree and its repair, 39,779 after the balance on the routes (see `signoff/pending`) | top run 25, `runs/top_run25.rst` |
-| Top setup at placement | within about 5% of the period (-59 ps) | +28.2 ps, hold +8.5 ps (ideal clocks) | top run 25, `runs/top_run25.rst` |
+| Slice after the clock tree | no negative slack | -5.1 ps setup on global-route parasitics after the tree's repair, +3.3 ps after the repair at SS on the global routes, no overflow | slice run 30, `runs/slice_run30.rst` |
+| Slice routing | no DRC error | 0 detailed-route violations after the route stage and after the fix stage; `signoff` routing, LVS and DRC passed | slice run 30, `runs/slice_run30.rst`, commit de0aee4 |
+| Slice timing, routed | no negative slack, 25 ps of setup kept for the kit update | +31.8 ps setup at SS and +8.7 ps hold at FF on the extraction (flow report); `signoff` +32.8 ps and +8.5 ps, clocks and electrical passed in both modes; with the kit update's wire capacitance +10.5 ps (21.3 ps lost, `make kit-timing-slice`) | slice run 30, `runs/slice_run30.rst`, commit de0aee4 |
+| Top's own size | about 18,000 cells | 29,197 cells at synthesis with IN1 in three copies (counts 13,861), 39,681 placed with 11,591 repair buffers, 44,032 after the clock tree and its repair (see `signoff/pending`); run 25: 36,122 placed | top run 30, `runs/top_run30.rst` |
+| Top setup at placement | within about 5% of the period (-59 ps) | -63.2 ps on 621 release outputs, hold +8.5 ps (ideal clocks); run 25: +28.2 ps | top run 30, `runs/top_run30.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r, and on slice run 27's final netlist alone (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance); run 29: 2,181 overflow, setup -150.5 ps, hold -72.8 ps | top runs 25 to 29, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst`, `runs/top_run29.rst` |
-| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top run 25, `runs/top_run25.rst` |
-| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 27: passed in both modes at SS and FF (setup +5.6 ps, hold +9.2 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 27, top run 25, `signoff` (slack), commits 4744cc3 and 7de746b |
-| Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance; run 27: 57.5 ps at SS and 65.8 ps at FF there; run 28: 223.8 ps at SS; run 29: 78.3 ps at SS and 99.9 ps at FF there | top runs 25 to 28, `runs/top_run25.rst`, `runs/top_run26.rst` |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 27: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 27, top run 25, `signoff`, commits 4744cc3, 7de746b and d6ddbe4 |
+| Top clock tree and routing | no negative slack, no overflow | run 30 (IN1 in three copies, global routes on the route view of the slice): setup -44.2 ps and hold -37.7 ps after the clock stage's repair; on the global routes 164 overflow (M6 resources 4.62 M against 2.52 M in run 29), setup -81.0 ps and hold -62.9 ps after the balance; detailed route not ended when recorded. run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance); run 29: 2,181 overflow, setup -150.5 ps, hold -72.8 ps | top runs 25 to 30, `runs/top_run30.rst`, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst`, `runs/top_run29.rst` |
+| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | run 30, own grid analysis at TT with 233 mW assumed: 2.67% VDD, 4.73% VSS against the notch's edge (estimate); run 25: own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top runs 30 and 25, `runs/top_run30.rst`, `runs/top_run25.rst` |
+| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 30: passed in both modes at SS and FF (setup +32.8 ps, hold +8.5 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 30, top run 25, `signoff` (slack), commits de0aee4 and 7de746b |
+| Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance; run 27: 57.5 ps at SS and 65.8 ps at FF there; run 28: 223.8 ps at SS; run 29: 78.3 ps at SS and 99.9 ps at FF there; run 30: 73.6 ps at SS and 75.9 ps at FF there | top runs 25 to 30, `runs/top_run25.rst`, `runs/top_run26.rst` |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 30: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 30, top run 25, `signoff`, commits de0aee4, 7de746b and d6ddbe4 |
 
 ## Using the repository
 
