@@ -7,7 +7,7 @@ NUM_THREADS ?= 8
 SIGNOFF     ?= signoff
 FLOW        := $(MAKE) -f flow/Makefile NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: check bench model slice top signoff pictures clean
+.PHONY: check bench model slice top slice-kit-eco signoff pictures clean
 
 # -----------------------------------------------------------------------------
 # Checks run on every landing
@@ -32,6 +32,10 @@ slice:
 
 top:
 	$(FLOW) top-gds
+
+# Kit-update ECO of the frozen slice database
+slice-kit-eco: kit-update
+	$(FLOW) slice-kit-eco
 
 # Every level from a clean checkout to GDS, then the sign-off runs and the
 # project's own checks. Each of those runs even when one before it fails, and

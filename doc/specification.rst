@@ -1011,7 +1011,11 @@ about 14 ps at 1.44 fF, so a hold path repaired with one HB4xp67 loses about
 these cells, the ECO replaces each one with enough BUFx2 cells to keep its
 delay at FF and then repairs hold again. If every one of the 1,420 SRAM inputs
 of a slice carries one HB cell, that adds up to 2,840 cells per slice, which
-are placed in the pin channels and the space behind them.
+are placed in the pin channels and the space behind them. ECO 1 of slice run
+30 replaced each of its 2,219 ``HB4xp67`` by three ``BUFx2`` (about 35 ps at
+FF against 32 to 41 ps) and added 373 hold buffers, 4,812 cells in all, and
+its global route overflowed where the chains were legalized, so the rule is
+open (runs/slice_eco1.rst).
 
 14 Verification
 ===============

@@ -194,3 +194,56 @@ slice-clean:
 # Top
 # =============================================================================
 -include flow/top/top.mk
+
+# =============================================================================
+# Slice kit-update ECO
+# =============================================================================
+# The frozen slice is the start and is hashed here, never made: a rebuild of
+# the slice is its own target, and its stamps change with NUM_THREADS.
+SLICE_ECO       := build/wcb_slice_eco
+SLICE_ECO_START ?= $(SLICE)/final.odb
+KIT_UPDATE_DIR  ?= build/kit_update
+SLICE_ECO_ENV   := BUILD_DIR=$(SLICE_ECO) SDC_FILE=$(SLICE_SDC) ECO_START=$(SLICE_ECO_START) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
+SLICE_ECO_KIT   := $(KIT_UPDATE_DIR)/banned_cells.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)/setRC.tcl
+SLICE_ECO_TCL   := flow/eco/kit.tcl flow/eco/extract.tcl flow/eco/slice_eco.tcl flow/eco/final.tcl \
+                   flow/slice/trim.tcl flow/slice/reports.tcl flow/slice/settings.tcl $(COMMON_TCL) $(SLICE_SDC) /opt/signoff/sdc.tcl
+
+.PHONY: slice-kit-eco
+
+slice-kit-eco: $(SLICE_ECO)/final.gds
+
+$(SLICE_ECO)/eco.sha: $(SLICE_ECO_TCL) FORCE
+	@for file in $(SLICE_ECO_START) $(SLICE_ECO_KIT); do \
+	  test -f $$file || { echo "no $$file: build the slice and the kit update first"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(SLICE_ECO_START) $(SLICE_ECO_KIT) $(wildcard $(KIT_UPDATE_DIR)/lib/NLDM/*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Parasitics of the frozen routes with the updated rules, then the ECO
+$(SLICE_ECO)/eco.odb: $(SLICE_ECO)/eco.sha
+	$(SLICE_ECO_ENV) ECO_DB=$(SLICE_ECO_START) ECO_SPEF=$(SLICE_ECO)/start.spef \
+	  $(TIMED) $(OPENROAD) flow/eco/extract.tcl 2>&1 | tee $(SLICE_ECO)/extract.log > /dev/null
+	$(SLICE_ECO_ENV) $(TIMED) $(OPENROAD) flow/eco/slice_eco.tcl 2>&1 | tee $(SLICE_ECO)/eco.log > /dev/null
+	@tail -n 1 $(SLICE_ECO)/eco.log
+
+# Extraction, then the slice's own setup trim on the extracted parasitics
+$(SLICE_ECO)/final.odb: $(SLICE_ECO)/eco.odb
+	$(SLICE_ECO_ENV) $(TIMED) $(OPENROAD) flow/eco/final.tcl 2>&1 | tee $(SLICE_ECO)/final.log > /dev/null
+	$(SLICE_ECO_ENV) $(TIMED) $(OPENROAD) flow/slice/trim.tcl 2>&1 | tee $(SLICE_ECO)/trim.log > /dev/null
+	@tail -n 1 $(SLICE_ECO)/trim.log
+
+$(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT)/KLayout/asap7.lyt --output $(SLICE_ECO)/layout.lyt \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(KIT)/lef/fakeregfile_64x64.lef \
+	  --reference-dir $(SLICE_ECO) > $(SLICE_ECO)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=wcb_slice \
+	  -rd in_def=$(SLICE_ECO)/final.def \
+	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$(@:.gds=.new.gds) -rd tech_file=$(SLICE_ECO)/layout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_ECO)/gds.log 2>&1 || { tail -n 20 $(SLICE_ECO)/gds.log; exit 1; }
+	mv $(@:.gds=.new.gds) $@
+	@ls -l $@

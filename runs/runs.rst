@@ -67,6 +67,7 @@ Run  Record                   ENTRIES  Queue    Stage  Parasitics  WNS     TNS  
 30   slice_run30              33       4        grt    G           +3.3    0         -2.6    0         --     --     28,857
 30   slice_run30              33       4        route  --          --      --        --      0         0      --     28,857
 30   slice_run30              33       4        final  X           +31.8   0         +8.7    0         0      7,718  28,993
+E1   slice_eco1               33       4        grt    G           +26.4   0         +10.0   11,776    --     --     33,805
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -131,7 +132,9 @@ Run 30 (``runs/slice_run30.rst``) redrew the slice at 52% (157.896 by 96.12
 um) and kept 25 to 30 ps of setup margin for the kit update in repair. Its
 cts and grt rows give the figures after each stage's repair, the grt row's
 hold the FF pass, and its final row the database after the trim, which
-gave SIGNOFF PASS.
+gave SIGNOFF PASS. Row E1 is the kit-update ECO of run 30's final database
+(``runs/slice_eco1.rst``), with slack before routing on the frozen routes
+extracted with the updated rules; its detailed route had not ended.
 
 2 Top
 =====

@@ -1,0 +1,37 @@
+# =============================================================================
+# kit.tcl
+# Updated kit views for the ECO stages
+# =============================================================================
+
+if {![info exists ::env(KIT_UPDATE_DIR)]} {
+  utl::error FLW 80 "KIT_UPDATE_DIR is not set"
+}
+set update_dir $::env(KIT_UPDATE_DIR)
+
+set set_rc_tcl $update_dir/setRC.tcl
+set rcx_rules  $update_dir/rcx_patterns.rules
+foreach file [list $set_rc_tcl $rcx_rules $update_dir/banned_cells.tcl] {
+  if {![file readable $file]} {
+    utl::error FLW 81 "no updated kit file $file"
+  }
+}
+source $update_dir/banned_cells.tcl
+
+# The copies carry dont_use on the banned cells and are otherwise the kit's
+# files, so a view without a copy holds no banned cell
+set copies 0
+foreach corner {SS TT FF} {
+  set files {}
+  foreach file $liberty($corner) {
+    set copy $update_dir/lib/NLDM/[file tail $file]
+    if {[file exists $copy]} {
+      set file $copy
+      incr copies
+    }
+    lappend files $file
+  }
+  set liberty($corner) $files
+}
+if {$copies == 0} {
+  utl::error FLW 82 "no updated Liberty copy in $update_dir/lib/NLDM"
+}
