@@ -112,7 +112,9 @@ The figures of run 30 on the routes are after the balance.
 ==========
 
 The detailed route was started on the global routes and had not ended when
-this record was written. No repair on the routes ran, since
+this record was written. Its first round ended with 95,275 violations, after
+about 50 minutes on four threads, so the top's routing is still far from
+clean even with 164 overflowed tracks in the global route. No repair on the routes ran, since
 ``repair_on_routes`` stays 0. The IR drop near the notch, the release
 outputs and the gather channel's overflow are the next items. No sign-off
 run of the top was made on this run.
