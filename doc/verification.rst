@@ -197,6 +197,8 @@ registers then hold their reset values
 ``ahb_hrdata`` equals the register            every read data phase
 ``OCCUPANCY`` has bits 31:6 clear and is at   every read of it
 most *E*
+Every ``OCCUPANCY`` register reads 0          five reads of each, back to back from the first
+                                              cycle of ``ahb_hreadyout`` after power-up
 A write waits for ``in_ready`` no longer      a limit set by each run (64 cycles in the nearly
 than the run allows                           full case, 1,000 by default)
 ============================================  =====================================================
@@ -212,6 +214,12 @@ still taken and discarded. The fabric side needs no such exception, because
 ``ahb_hreadyout`` is not judged at the first edge of any fabric reset,
 ``ahb_hresp`` is judged from the third edge, and no AHB transfer is offered
 before the power-up reset is released.
+
+The reads of ``OCCUPANCY`` after power-up are offered as soon as
+``fabric_rst_n`` rises and wait for ``ahb_hreadyout``. The core domain has
+held no line since the first edge of its reset, more than the delay of section
+3 of the Interface before the first read ends, so 0 is the only value that a
+read may return. The test of the run starts once they have completed.
 
 A line or write at the first core edge of a later reset is counted and
 printed at the end of the run. The bench never offers an AHB address phase at
@@ -277,15 +285,22 @@ Run                        Drives                                      Checks   
                            another slice, second writes to the         slice holds the port; the held full
                            other's lines, 66 more lines, a rewrite     lines leave in acceptance order; the
                            of every open line by other streams with    strongly ordered chain leaves in order
-                           ``rel_ready`` at random, strongly ordered   and drains
-                           writes, 150 writes to three lines by
-                           streams in turn with ``rel_ready`` at
-                           random, 90 dependent lines with the
+                           ``rel_ready`` at random, strongly ordered   and drains; the 28 open lines leave
+                           writes, 150 writes to three lines by        within 200 cycles and before the
+                           streams in turn with ``rel_ready`` at       strongly ordered line; each full line
+                           random, 90 dependent lines with the         leaves after its whole chain
                            release port stopped, then at random;
                            48 full lines, then a chain of 48
                            strongly ordered writes of one stream,
                            each offered with the release port
-                           stopped until the slice holds the port
+                           stopped until the slice holds the port;
+                           28 open partial lines of one stream and
+                           a strongly ordered full line of it; 28
+                           strongly ordered chains of 1 to 28 lines
+                           with a full line written after each, and
+                           28 with the full line written into an
+                           entry freed below the chain, each held
+                           with the release port stopped
 ``test=registers``         reset values, read-back, sizes, address     exact read data, ``OCCUPANCY`` exact for
                            bits 1:0, unmapped and read-only            open lines and 0 when quiet, at most the
                            addresses, IDLE, BUSY, ``hsel`` 0 and       lines written while held
@@ -332,10 +347,10 @@ Run                        Drives                                      Checks   
 
 Every reset in a run is asserted mid-cycle, 30% of a core period after an
 edge for the core reset and 45% of a fabric period after an edge for the
-fabric reset. All runs together took 6.1 s of simulation on the RTL with
+fabric reset. All runs together took 8.2 s of simulation on the RTL with
 Verilator in the last ``signoff`` run, which shared the machine with other
-jobs, of the 40 s allowed. The longest was the workload run, at 1.3 s, and
-the ``steer`` run took 0.7 s for 18,619 core cycles.
+jobs, of the 40 s allowed. The longest was the ``slices`` run, at 2.3 s for
+63 us of simulated time, and the workload run took 1.5 s.
 
 5 Results
 =========
@@ -550,6 +565,125 @@ fourth fault repeated a single write to slice 3 or 6 until the model saw a
 line with nothing pending. Cases whose stalled slice is 0 or 1 cannot see
 the first and third faults, which are in copies B and C only.
 
+Two more mutant draws left survivors. The draw with ``--seed 2`` on the RTL
+of commit a32b88c, run with the bench before its ``steer`` run, caught 24 of
+30 mutants over all modules and 19 of 20 in control logic. The default draw
+of the slice's own configuration caught 26 of 30 and 19 of 20. Every survivor
+was traced to what it changes at the ports. The table below lists each with
+the case that now catches it, or the reason why no run can.
+
+==========================================  =======  ==========================================
+Mutant                                      Draw     Caught by, or why no run can
+==========================================  =======  ==========================================
+Stream compare of entry 25 of slice 1       seed 2   ``slices``: the strongly ordered line
+stuck at 0                                           behind 28 open lines left before the line
+                                                     in entry 25
+Age flop of entries 9 and 15 of slice 4,    seed 2   ``slices``: with the full line in entry 9
+entry 9 never behind entry 15                        below a chain through entry 15, both were
+                                                     picked at once, and a line at the OR of
+                                                     their addresses left
+S2 bypass of slice 2 taken without a        seed 2   none, equivalent (see below)
+write in S2
+Occupancy crossing loads its held word      seed 2   every run: the ``OCCUPANCY`` reads after
+while the acknowledge is still high                  power-up returned 0x3f
+Timer write of entry 32 of slice 4          seed 2   none, entry 32 never holds a line
+misdirected
+Count of stream 25 in slice 0 falls in      seed 2   ``steer``: a strongly ordered full line of
+every cycle                                          stream 25 into the idle block was held
+Tick counter of slice 0 reset to 4          seed 2,  none, only the tick phase moves
+                                            control
+Age flop of entries 21 and 31, entry 31     slice    none, entry 31 never holds a line
+always ahead
+``s1_be[8]`` cleared in cycles without a    slice    none, equivalent (see below)
+write
+Bit 5 of ``occupancy - 1`` stuck at 0       slice    none, the count never exceeds 31
+Scan enable of the write clock gate of      slice    none in function, ``scan_en`` is 0
+data macro 6 stuck at 0
+Load condition of the stream of entry 31    slice,   none, entry 31 never holds a line
+inverted                                    control
+==========================================  =======  ==========================================
+
+A slice never fills entries 31 and 32. Its ``wr_ready`` is registered and
+falls once 30 entries are valid, and only the write accepted in the cycle
+before can still reach S0, so at most 31 entries are valid. The slice takes
+its lowest free entry, so these are entries 0 to 30. A probe built apart from
+the project, which reads the entry state inside the design, recorded at most
+31 valid lines and entry 30 as the highest valid entry in every slice over
+all twelve runs. Mutants confined to entries 31 and 32, or to counts above
+31, therefore change nothing at the ports. Note that the Interface (section
+5.1) gives each slice *E* = 33 lines.
+
+The S2 bypass mutant selects the forwarded mask whenever the stale S2 index
+equals the S1 index. With no write in S2, that mask is the merged mask of the
+last write through S2, which mask copy A holds at the same index, so the
+merged mask and the full-line test are unchanged. The ``s1_be`` mutant
+changes the register only in cycles after S0 held no write, and ``s1_be`` is
+read only in the cycle after a write, by the data write mask under
+``s1_ram_write`` and by the S2 load under ``s1_valid``.
+
+The tick counter mutant moves the ticks of slice 0 four cycles earlier. The
+Interface gives a tick every 16 cycles with no phase, and both timer bounds
+of section 2.4 hold for any phase. ``scan_en`` must be 0 in function
+(Interface, section 2.1), so the scan enable mutant leaves every clock gate
+input as it was. The chain trace of the scan shift check fails any clock gate
+whose SE pin does not come from ``scan_en``, which covers this fault in a
+netlist.
+
+The occupancy crossing mutant loads its held word in the cycles before the
+request rises instead of at that edge. In steady traffic its copy is one core
+cycle older. After power-up or a core reset, the first copy is taken before
+the mutant has loaded the word, so it carries what the word held before.
+From flops started at ones it carried 63 for every slice, which the power-up
+reads catch, and from a start of zeros it carries 0. After a core reset it
+carries the count from before the reset for one more round trip. With 1 to 8 open lines in the slices and core resets
+of 12 to 60 cycles, ``OCCUPANCY`` read 0 about 13 ns after ``core_rst_n``
+rose on the RTL and about 33 ns after with the mutant. Both lie within the
+delay of section 3 of the Interface counted from the end of the reset, so
+that case has no check.
+
+The two chain cases were also run on a copy of the RTL, built apart from the
+project, in which one output of the age matrix is forced to 0 or 1 for one
+pair of entries in every slice, or the stream compare of one entry is forced
+to 0. The pairs were (0, 1), (0, 28), (0, 30), (1, 27), (3, 20), (9, 15),
+(12, 13), (14, 22), (25, 26), (26, 28), (27, 28) and (29, 30), and the
+entries 0, 5, 13, 25, 27, 28, 29 and 30. The table below gives the faults
+that failed a run of the twelve, with the bench before and after the cases.
+
+==============================================  ========  ========
+Fault, in every slice                           Before    After
+==============================================  ========  ========
+Lower entry never has the higher one ahead      3 of 12   11 of 12
+Lower entry always has the higher one ahead     12 of 12  12 of 12
+Higher entry never has the lower one ahead      11 of 12  12 of 12
+Higher entry always has the lower one ahead     9 of 12   11 of 12
+Stream compare of one entry stuck at 0          8 of 8    8 of 8
+==============================================  ========  ========
+
+The faults left are those of the pair (29, 30) with entry 30 the older, which
+needs the slice at its threshold. The stream compare faults in every slice
+failed the workload or ``ordering`` run even before the cases, whereas the
+seed-2 mutant in slice 1 alone did not.
+
+The checks were then run by ``signoff`` with the new cases. The results are
+listed below.
+
+==============================================  =====================================
+Check                                           Result
+==============================================  =====================================
+Bench, twelve runs                              all pass, 8.2 s of simulation
+Bench, slice configuration                      all pass, 6.7 s of simulation
+Mutants, seed 2, all modules                    28 of 30 caught (85% needed)
+Mutants, seed 2, control logic                  19 of 20 caught (70% needed)
+Mutants, default draw, all modules              30 of 30 caught
+Mutants, default draw, control logic            20 of 20 caught, 1 proved equivalent
+Mutants, slice configuration, all modules       26 of 30 caught
+Mutants, slice configuration, control logic     19 of 20 caught, 1 proved equivalent
+==============================================  =====================================
+
+The survivors are those of the table above that no run can see. The
+power-up reads, which start every run, caught the crossing mutant in the
+``model_cases`` run.
+
 6 Readings of the Interface
 ===========================
 
@@ -567,7 +701,8 @@ one reading.
   5.3, rule 2), but the Specification (section 3.2, rule 6) picks the oldest
   eligible line by an age matrix set at allocation, and the slice output
   queue and the release buffer keep the pick order. Only the held full
-  lines of the slices run are checked against it, since the reference model
+  lines of the slices run and the full lines held behind a strongly ordered
+  chain in the same run are checked against it, since the reference model
   does not predict the pick order.
 - A back-to-back full line must leave within 10 cycles of its acceptance, the
   requirement for a full-line write with no contention. The Interface gives
@@ -622,8 +757,17 @@ The testbench leaves the items below unchecked.
 - The exact release cycle of a line closed by its timer is checked only in the
   directed timer cases, and which writes merge is checked exactly only where
   the Interface fixes it.
-- The order of unrelated lines is checked only for the held full lines of
-  the ``slices`` run (section 6.1).
+- The order of unrelated lines is checked only for the held lines of the
+  ``slices`` run (section 6.1).
+- The chain cases of the ``slices`` run pair every two of entries 0 to 28 in
+  both orders of age. Entries 29 and 30 fill only while the slice stops
+  taking writes, so their pairs are reached by the nearly full cases alone.
+  Entries 31 and 32 never hold a line (section 5).
+- The phase of the merge timer tick after a core reset is not stated in the
+  Interface, so only the timer bounds of section 2.4 are checked.
+- What ``OCCUPANCY`` reads while the core domain is in reset is not stated in
+  the Interface. The RTL keeps the value copied before the reset, and no
+  check covers reads in that time beyond their range.
 - Scan, ``test_mode`` and the crossings' internal timing are not exercised.
 - ``OCCUPANCY`` during traffic is checked only for range.
 - Every fill of the ``steer`` run fails unless the slice holds the inbound

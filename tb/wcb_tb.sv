@@ -777,6 +777,26 @@ module wcb_tb;
     fabric_reset_release();
   endtask
 
+  // Every OCCUPANCY register, read back to back from the first cycle of
+  // ahb_hreadyout after power-up. No write has been accepted, so each read
+  // must return 0.
+  task automatic power_up_reads();
+    wcb_ahb_transfer reads[$];
+    wcb_ahb_transfer transfer;
+
+    for (int index = 0; index < 5 * WCB_SLICES; index++) begin
+      transfer = new(1'b0, 12'h010 + 12'(4 * (index % WCB_SLICES)), '0);
+      reads.push_back(transfer);
+      ahb_queue.push_back(transfer);
+    end
+    while (!reads[reads.size() - 1].done)
+      @(posedge fabric_clk);
+    foreach (reads[index])
+      if (reads[index].rdata != 0)
+        fail($sformatf("OCCUPANCY%0d read %0d after power-up returned %0d with no write accepted",
+                       index % WCB_SLICES, index / WCB_SLICES, reads[index].rdata));
+  endtask
+
   task automatic wait_in_ready(int limit);
     int waited;
     waited = 0;
@@ -828,6 +848,7 @@ module wcb_tb;
     @(posedge fabric_clk);
     #(0.5 * fabric_period);
     fabric_reset_release();
+    power_up_reads();
     wait_in_ready(20);
     fabric_wait(8);
     core_wait(2);

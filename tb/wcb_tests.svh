@@ -1273,6 +1273,9 @@ task automatic slice_fill(int slice);
 
   slice_pick_order(slice);
   slice_strong_chain(slice);
+  slice_strong_every_entry(slice);
+  slice_pick_above_chain(slice);
+  slice_pick_below_chain(slice);
 
   check_quiet($sformatf("slice %0d drained", slice));
 endtask
@@ -1335,6 +1338,129 @@ task automatic slice_strong_chain(int slice);
     if (lines[index].released && lines[index].release_cycle <= lines[index - 1].release_cycle)
       fail($sformatf("strongly ordered write %0d of slice %0d left in cycle %0d, not after write %0d in cycle %0d",
                      index, slice, lines[index].release_cycle, index - 1, lines[index - 1].release_cycle));
+endtask
+
+// Open partial lines of one stream in every entry that the empty slice fills
+// below its threshold, then a strongly ordered full line of the stream. It
+// closes every one of them and must leave after all of them, long before
+// their timers expire.
+task automatic slice_strong_every_entry(int slice);
+  int count;
+  int mark;
+
+  set_registers(WCB_ENABLE_RESET, 8'd255);
+  count = WCB_ENTRIES - 5;
+  mark  = model.lines_released;
+  for (int index = 0; index < count; index++)
+    void'(send(wcb_line('hE0 + slice, index, slice), 8 + slice, 1'b1, bytes_be(0, 7)));
+  void'(send(wcb_line('hE8, slice, slice), 8 + slice, 1'b0, '1));
+  drain(200);
+  expect_lines(mark, count + 1, $sformatf("strongly ordered write behind %0d open lines in slice %0d", count, slice));
+endtask
+
+// Six full lines into one slice with the release port stopped take its four
+// output credits and the two lines of the release buffer, so that closed
+// lines written after them wait in the slice.
+task automatic slice_take_credits(int slice, int index);
+  for (int line = 0; line < 6; line++)
+    void'(send(wcb_line('hE9, 8 * index + line, slice), 5, 1'b1, '1));
+  wait_sent();
+  core_wait(12);
+endtask
+
+// Closed lines with empty dependency rows leave oldest first. Each round
+// holds a chain of strongly ordered writes of stream 3 and one full line of
+// stream 4 written after the chain. The chain leaves in order, and the full
+// line, which depends on nothing, is the second oldest eligible line at every
+// pick of the chain, so it must leave after the whole chain. With the slice
+// taking its lowest free entry, the full line lands just above the chain, in
+// entries 1 to E - 5 over the rounds.
+task automatic slice_pick_above_chain(int slice);
+  wcb_write chain[$];
+  wcb_write newest;
+  int       mark;
+
+  set_registers(WCB_ENABLE_RESET, 8'd255);
+  stall_limit = 100000;
+  for (int length = 1; length <= WCB_ENTRIES - 5; length++) begin
+    release_mode = RELEASE_OFF;
+    mark         = model.lines_released;
+    slice_take_credits(slice, length);
+    chain.delete();
+    for (int index = 0; index < length; index++)
+      chain.push_back(send(wcb_line('h110 + slice, index, slice), 3, 1'b0,
+                           index == length - 1 ? '1 : 64'hFF << (8 * (index % 8))));
+    newest = send(wcb_line('h110 + slice, 63, slice), 4, 1'b1, '1);
+    wait_sent();
+    core_wait(6);
+
+    release_mode = RELEASE_ON;
+    wait_lines(mark, length + 7, 400);
+    expect_lines(mark, length + 7, $sformatf("full line behind a chain of %0d in slice %0d", length, slice));
+    check_chain_first(chain, newest, $sformatf("behind a chain of %0d in slice %0d", length, slice));
+  end
+  stall_limit = 1000;
+endtask
+
+// The same with the full line below the chain. Open partial lines of stream
+// 2 first fill the lowest entries. Each round frees the highest of them while
+// the slice holds a chain above it: the line is closed, one line leaves the
+// port, and the slice spends the returned credit on it, the oldest eligible
+// line. The full line then takes the freed entry, below every line of the
+// chain and younger than all of them.
+task automatic slice_pick_below_chain(int slice);
+  wcb_write lower[$];
+  wcb_write chain[$];
+  wcb_write newest;
+  int       length;
+  int       mark;
+
+  set_registers(WCB_ENABLE_RESET, 8'd255);
+  stall_limit = 100000;
+  for (int index = 0; index < WCB_ENTRIES - 6; index++)
+    lower.push_back(send(wcb_line('hF0 + slice, index, slice), 2, 1'b1, bytes_be(0, 7)));
+  wait_sent();
+
+  for (int freed = WCB_ENTRIES - 6; freed >= 0; freed--) begin
+    release_mode = RELEASE_OFF;
+    length       = WCB_ENTRIES - 5 - freed;
+    mark         = model.lines_released;
+    slice_take_credits(slice, 32 + freed);
+
+    // The highest of the partial lines goes in only after the credit lines,
+    // which would otherwise bring the slice to its threshold
+    if (freed == lower.size())
+      lower.push_back(send(wcb_line('hF0 + slice, freed, slice), 2, 1'b1, bytes_be(0, 7)));
+    chain.delete();
+    for (int index = 0; index < length; index++)
+      chain.push_back(send(wcb_line('hF8 + slice, 64 * freed + index, slice), 3, 1'b0,
+                           index == length - 1 ? '1 : 64'hFF << (8 * (index % 8))));
+    void'(send(lower[freed].addr, 2, 1'b1, ~bytes_be(0, 7)));
+    wait_sent();
+    core_wait(12);
+
+    // One line leaves the port, so one credit comes back
+    release_mode = RELEASE_ON;
+    core_wait(1);
+    release_mode = RELEASE_OFF;
+    core_wait(12);
+    newest = send(wcb_line('hF8 + slice, 64 * freed + 63, slice), 4, 1'b1, '1);
+    wait_sent();
+    core_wait(6);
+
+    release_mode = RELEASE_ON;
+    wait_lines(mark, length + 8, 400);
+    expect_lines(mark, length + 8, $sformatf("full line below a chain of %0d in slice %0d", length, slice));
+    check_chain_first(chain, newest, $sformatf("below a chain of %0d in slice %0d", length, slice));
+  end
+  stall_limit = 1000;
+endtask
+
+task automatic check_chain_first(wcb_write chain[$], wcb_write newest, string what);
+  foreach (chain[index])
+    if (chain[index].released && newest.released && chain[index].release_cycle >= newest.release_cycle)
+      fail($sformatf("full line %s left in cycle %0d, not after line %0d of the chain in cycle %0d",
+                     what, newest.release_cycle, index, chain[index].release_cycle));
 endtask
 
 // =============================================================================
