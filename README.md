@@ -54,6 +54,14 @@ cell count (29,197 at synthesis, 44,032 after the clock tree) is far above
 the 18,000 of the requirements, and the flow's grid analysis reads up to
 4.73% of drop against the notch's edge (estimate).
 
+The kit update is scripted (`scripts/kit_update.py`, with a test of broken
+inputs in CI), and its first ECO of the frozen slice (`runs/slice_eco1.rst`)
+replaced every banned cell but overflowed in global routing, so neither ECO
+level is signed off. A probe of the testbench found that a slice never puts
+a line into entries 31 and 32: `wr_ready` falls at 30 valid entries, so at
+most 31 of the 33 entries of the Interface hold a line. Mutants in those
+entries survive. This is listed in `signoff/pending` and is not fixed.
+
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit.
@@ -72,7 +80,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Full-line release rate | one line per cycle | 1,000 lines per 1,000 cycles | testbench `+test=latency`, commit 110e42e |
 | Data-then-flag throughput | recorded | 676.2 writes per 1,000 cycles | testbench `+test=flagged,strong`, commit a32b88c |
 | Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=flagged,strong`, commit a32b88c |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passed; 30 of 30 mutants, 20 of 20 in control logic | `signoff --only mutants`, commit 2b498cb |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passed; top 30 of 30 mutants (20 of 20 in control logic), 28 of 30 in a second draw (seed 2); slice 26 of 30 | `signoff --only mutants`, commit 3d19cc1 |
 | Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice runs 23e, 23r, 26, 27 and 30, `signoff` (gatesim), commits 65fa603, 23e5ed9, 9e8d95c, 4744cc3 and de0aee4 |
 | Slice size | about 24,000 cells and 10 macros | 25,437 placed cells with scan, 10 macros (ENTRIES = 33), with the AND-OR gates of five inputs or more left out of mapping; 28,705 after the tree and its repair, 28,993 in the final database | slice run 30, commit de0aee4 |
 | Slice utilization | 52% | 51.98% in the final database (own check, passed; run 27: 57.50%) | slice run 30, commit de0aee4 |
