@@ -7,7 +7,7 @@ NUM_THREADS ?= 8
 SIGNOFF     ?= signoff
 FLOW        := $(MAKE) -f flow/Makefile NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: check bench model slice top slice-kit-eco signoff pictures clean
+.PHONY: check bench model slice top slice-kit-eco slice-eco-checks signoff pictures clean
 
 # -----------------------------------------------------------------------------
 # Checks run on every landing
@@ -37,15 +37,31 @@ top:
 slice-kit-eco: kit-update
 	$(FLOW) slice-kit-eco
 
-# Every level from a clean checkout to GDS, then the sign-off runs and the
-# project's own checks. Each of those runs even when one before it fails, and
-# the target fails if any did. It takes hours, so it stays out of CI.
+# The project's own checks on the slice's ECO database: no banned instance,
+# the design figures (utilization, SLVT share), scan shift and four-state.
+# Each runs even when one before it fails.
+SLICE_ECO_BUILD ?= build/wcb_slice_eco
+slice-eco-checks:
+	status=0; \
+	$(MAKE) check-banned-slice CHECK_DB=$(SLICE_ECO_BUILD)/final.odb CHECK_NAME=slice_eco || status=1; \
+	$(MAKE) own-figures-slice OWN_SLICE_DB=$(SLICE_ECO_BUILD)/final.odb OWN_CHECKS=build/own_checks_eco || status=1; \
+	for check in scan-shift-slice four-state-slice; do \
+	  $(MAKE) $$check SLICE_NETLIST=$(SLICE_ECO_BUILD)/final.v SIM_CHECKS_BUILD=build/sim_checks_eco || status=1; \
+	done; \
+	exit $$status
+
+# Every level from a clean checkout to GDS and the slice's kit-update ECO,
+# then the sign-off runs and the project's own checks. Each of those runs
+# even when one before it fails, and the target fails if any did. The top's
+# ECO has no stage yet. It takes hours, so it stays out of CI.
 signoff:
 	$(FLOW) slice-gds slice-views top-gds
 	status=0; \
+	$(MAKE) slice-kit-eco || status=1; \
 	$(SIGNOFF) run signoff/wcb_slice.toml --out build/signoff/wcb_slice -j $(NUM_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/wcb_slice_eco.toml --out build/signoff/wcb_slice_eco -j $(NUM_THREADS) || status=1; \
 	$(SIGNOFF) run signoff/wcb_top.toml --out build/signoff/wcb_top -j $(NUM_THREADS) || status=1; \
-	for check in scan-shift-slice four-state-slice scan-shift-top four-state-top own-checks; do \
+	for check in scan-shift-slice four-state-slice scan-shift-top four-state-top own-checks slice-eco-checks; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -78,3 +94,8 @@ include scripts/own_checks.mk
 # Kit update: copies, banned-cell check, timing loss
 # -----------------------------------------------------------------------------
 include scripts/kit_update.mk
+
+# -----------------------------------------------------------------------------
+# Hand-off views of each signed-off state
+# -----------------------------------------------------------------------------
+include scripts/handoff.mk

@@ -9,31 +9,39 @@ Analcime-WCB is delivered as one hard block for each x16 root port. Its
 outline is a 632 by 316 um rectangle with the lower-left quarter (316 by
 158 um) removed for the transaction-layer neighbour. The block contains eight
 placements of the hardened slice ``wcb_slice`` and the top level ``wcb_top``.
-Both levels are closed at 850 MHz to the targets of the Analcime-WCB
+Both levels are to be closed at 850 MHz to the targets of the Analcime-WCB
 Specification, then taken through the kit update by ECO as ``wcb_slice_eco``
-and ``wcb_top_eco``. The views handed over are those of the post-ECO levels.
-The sign-off state of each level and the measured figures are recorded in the
-README's table and in runs/.
+and ``wcb_top_eco``. The views handed over are those of the post-ECO levels,
+with the signed-off state before the ECO beside them. The sign-off state of
+each level and the measured figures are recorded in the README's table and
+in runs/: the top level is not yet routed, so its views and its ECO do not
+exist yet.
 
 2 Hand-off views
 ================
 
-The views below are built by make from a clean checkout, for both levels.
+``make handoff`` gathers the views below into ``build/handoff``, one folder
+for each state: ``wcb_slice`` (signed off), ``wcb_slice_eco`` (after the kit
+update; its LEF and Liberty are written from its own database on the updated
+kit) and ``wcb_top``. A missing view stops the target. The slice's folders
+are built now; ``wcb_top`` needs the top's final database and stops with
+"no build/wcb_top/final.gds" until the top is routed, and ``wcb_top_eco``
+has no stage yet. The table gives the views of each level.
 
 =======  ==================================  =============================
 View     ``wcb_top``                         ``wcb_slice``
 =======  ==================================  =============================
 GDS      whole block, slices included        one slice
-LEF      block abstract with the notch       slice abstract
-Liberty  timing model at SS, TT and FF       timing model at SS, TT and FF
+LEF      not built by ``make handoff``       slice abstract
+Liberty  not built by ``make handoff``       timing model at SS, TT and FF
 Netlist  Verilog with scan, slices as cells  Verilog with scan
 SPEF     one file per corner                 one file per corner
 SDC      ``func`` and ``shift``              ``func`` and ``shift``
 =======  ==================================  =============================
 
-A note of the ECO's changes comes with the views. It lists the kit update
-(banned cells and wire capacitance), the instances replaced or added at each
-level, and the timing before and after.
+A note of the ECO's changes comes with the views (the ECO note in doc/). It
+lists the kit update (banned cells and wire capacitance), the instances
+replaced or added at each level, and the timing before and after.
 
 The SRAM macro (``fakeregfile_64x64``) comes from the ASAP7 platform and is
 not part of the hand-off. Its Liberty is typical only, so every figure that

@@ -205,7 +205,8 @@ SLICE_ECO_START ?= $(SLICE)/final.odb
 KIT_UPDATE_DIR  ?= build/kit_update
 SLICE_ECO_ENV   := BUILD_DIR=$(SLICE_ECO) SDC_FILE=$(SLICE_SDC) ECO_START=$(SLICE_ECO_START) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 SLICE_ECO_KIT   := $(KIT_UPDATE_DIR)/banned_cells.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)/setRC.tcl
-SLICE_ECO_TCL   := flow/eco/kit.tcl flow/eco/extract.tcl flow/eco/slice_eco.tcl flow/eco/final.tcl \
+SLICE_ECO_TCL   := flow/eco/kit.tcl flow/eco/extract.tcl flow/eco/slice_eco.tcl flow/eco/route.tcl \
+                   flow/eco/final.tcl flow/eco/trim.tcl \
                    flow/slice/trim.tcl flow/slice/reports.tcl flow/slice/settings.tcl $(COMMON_TCL) $(SLICE_SDC) /opt/signoff/sdc.tcl
 
 .PHONY: slice-kit-eco
@@ -227,10 +228,22 @@ $(SLICE_ECO)/eco.odb: $(SLICE_ECO)/eco.sha
 	$(SLICE_ECO_ENV) $(TIMED) $(OPENROAD) flow/eco/slice_eco.tcl 2>&1 | tee $(SLICE_ECO)/eco.log > /dev/null
 	@tail -n 1 $(SLICE_ECO)/eco.log
 
+# Repair on the ECO's own extracted routes, then the whole slice routed again.
+# Its stamp holds the hash of its script and of the ECO's database.
+$(SLICE_ECO)/fix.sha: $(SLICE_ECO)/eco.odb flow/eco/slice_fix.tcl flow/eco/route.tcl flow/eco/extract.tcl FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE_ECO)/fix.odb: $(SLICE_ECO)/fix.sha
+	$(SLICE_ECO_ENV) ECO_DB=$(SLICE_ECO)/eco.odb ECO_SPEF=$(SLICE_ECO)/eco.spef \
+	  $(TIMED) $(OPENROAD) flow/eco/extract.tcl 2>&1 | tee $(SLICE_ECO)/extract_eco.log > /dev/null
+	$(SLICE_ECO_ENV) $(TIMED) $(OPENROAD) flow/eco/slice_fix.tcl 2>&1 | tee $(SLICE_ECO)/fix.log > /dev/null
+	@tail -n 1 $(SLICE_ECO)/fix.log
+
 # Extraction, then the slice's own setup trim on the extracted parasitics
-$(SLICE_ECO)/final.odb: $(SLICE_ECO)/eco.odb
+$(SLICE_ECO)/final.odb: $(SLICE_ECO)/fix.odb
 	$(SLICE_ECO_ENV) $(TIMED) $(OPENROAD) flow/eco/final.tcl 2>&1 | tee $(SLICE_ECO)/final.log > /dev/null
-	$(SLICE_ECO_ENV) $(TIMED) $(OPENROAD) flow/slice/trim.tcl 2>&1 | tee $(SLICE_ECO)/trim.log > /dev/null
+	$(SLICE_ECO_ENV) $(TIMED) $(OPENROAD) flow/eco/trim.tcl 2>&1 | tee $(SLICE_ECO)/trim.log > /dev/null
 	@tail -n 1 $(SLICE_ECO)/trim.log
 
 $(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.odb

@@ -9,6 +9,7 @@ KIT_TIMING      ?= build/kit_timing
 KIT_DB          ?= build/wcb_slice/final.odb
 KIT_SDC         ?= flow/sdc/wcb_slice.func.sdc
 CHECK_DB        ?= build/wcb_slice/final.odb
+CHECK_NAME      ?= slice
 KIT_OPENROAD    ?= openroad -no_init -no_splash -exit
 KIT_PYTHON      ?= python3
 KIT_UPDATE_LIBS := $(wildcard $(foreach family,AO INVBUF OA SIMPLE SEQ,$(KIT_HOME)/lib/NLDM/asap7sc7p5t_$(family)_*VT_*))
@@ -44,7 +45,7 @@ check-banned-slice: $(KIT_UPDATE)/banned_cells.txt
 	@mkdir -p build/check_banned
 	set -o pipefail; \
 	CHECK_DB=$(CHECK_DB) BANNED_LIST=$(KIT_UPDATE)/banned_cells.txt \
-	  $(KIT_OPENROAD) scripts/check_banned.tcl 2>&1 | tee build/check_banned/slice.log
+	  $(KIT_OPENROAD) scripts/check_banned.tcl 2>&1 | tee build/check_banned/$(CHECK_NAME).log
 
 # -----------------------------------------------------------------------------
 # Slice timing loss from the updated extraction rules

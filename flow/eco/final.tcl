@@ -11,7 +11,7 @@ source flow/eco/kit.tcl
 
 set build $::env(BUILD_DIR)
 
-read_db $build/eco.odb
+read_db $build/fix.odb
 read_timing_views {SS FF}
 
 # =============================================================================

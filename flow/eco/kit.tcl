@@ -32,6 +32,15 @@ foreach corner {SS TT FF} {
   }
   set liberty($corner) $files
 }
+# The ECO's hold delay cell is the RVT BUFx2 (flow/eco/slice_eco.tcl), so
+# the RVT buffer view is loaded beside the flow's LVT and SLVT views
+foreach corner {SS TT FF} {
+  set file $update_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+  if {![file readable $file]} {
+    utl::error FLW 88 "no updated Liberty copy $file"
+  }
+  lappend liberty($corner) $file
+}
 if {$copies == 0} {
   utl::error FLW 82 "no updated Liberty copy in $update_dir/lib/NLDM"
 }

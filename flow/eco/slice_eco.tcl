@@ -7,6 +7,7 @@ source flow/common/openroad.tcl
 source flow/slice/settings.tcl
 source flow/slice/reports.tcl
 source flow/eco/kit.tcl
+source flow/eco/route.tcl
 
 set build $::env(BUILD_DIR)
 set start $::env(ECO_START)
@@ -43,12 +44,20 @@ foreach inst [$block getInsts] {
 # =============================================================================
 # Banned hold buffers
 # =============================================================================
-# Each HB4xp67 becomes three BUFx2 of its own flavor. At FF, with 10 ps of
-# input slew, HB4xp67 takes 32 to 41 ps into 0.72 to 1.44 fF, and BUFx2
-# about 12 ps into its own input load, so the chain keeps the hold delay.
-# No legal cell of x1 or more has that delay alone. The first buffer takes
-# the old cell's place and name, the other two go beside it.
-set chain_length 3
+# No legal cell of x1 or more has the delay of HB4xp67 alone: at FF, with
+# 10 ps of input slew, HB4xp67_L takes 32 to 41 ps into 0.72 to 1.44 fF,
+# BUFx2_R 14 to 17 ps and BUFx2_L about 12 ps. ECO 1 used three BUFx2 of the
+# old flavor, eight sites more than the HB4xp67 each, and with the frozen
+# cells locked its new cells were placed up to 29.6 um away and the global
+# route overflowed (runs/slice_eco1.rst). Here each LVT HB4xp67 becomes two
+# BUFx2_R, three sites more than the old cell, and the nine SLVT ones, which
+# the setup trim had swapped for speed, two BUFx2_L. The requirements bound
+# only the SLVT share, so RVT serves as the hold delay cell of the ECO, and
+# only this buffer of RVT is freed for repair. The first buffer takes the
+# old cell's name and place (two sites narrower), the second goes beside it.
+set chain_length 2
+set replacement [dict create L BUFx2_ASAP7_75t_R SL BUFx2_ASAP7_75t_L]
+unset_dont_use BUFx2_ASAP7_75t_R
 set heads {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -56,7 +65,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^HB4xp67_ASAP7_75t_(L|SL)$} $master -> flavor]} {
     utl::error FLW 83 "no replacement for [$inst getName] ($master)"
   }
-  lappend heads [list $inst BUFx2_ASAP7_75t_$flavor]
+  lappend heads [list $inst [dict get $replacement $flavor]]
 }
 
 foreach entry $heads {
@@ -68,7 +77,7 @@ foreach entry $heads {
   for {set stage 1} {$stage < $chain_length} {incr stage} {
     set output [get_nets -of_objects [get_pins $name/Y]]
     insert_buffer -buffer_cell $buffer -net $output -location $location \
-      -buffer_name ${name}_kit -net_name ${name}_kit
+      -buffer_name ${name}_kit -net_name ${name}_kit_net
   }
 }
 puts "eco: [llength $heads] banned hold buffers replaced by chains of $chain_length"
@@ -89,8 +98,11 @@ report_slice "banned cells replaced, before repair"
 # Repair
 # =============================================================================
 # Slew and capacitance at SS first, then setup at SS, then hold at FF with
-# SS loaded beside it, so that no hold buffer takes setup below its margin
-repair_design
+# SS loaded beside it, so that no hold buffer takes setup below its margin.
+# Slew is repaired with the margin of the slice's repair on global routes:
+# without it, ECO 2 left clock-gate SE pins at 337.5 ps on the new routes
+# against the 300 ps limit.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal
 
@@ -107,35 +119,38 @@ if {$left} {
 # =============================================================================
 # Legalization
 # =============================================================================
-# Frozen cells are locked, so only new and resized cells move. A chain's
-# first buffer is narrower than the HB4xp67 that it replaces and stays in
-# its place.
-set head_names [dict create]
-foreach entry $heads {
-  dict set head_names [[lindex $entry 0] getName] 1
-}
-set changed {}
-set locked  {}
+# Every standard cell may move, so that the new cells go beside the ones that
+# they serve and their neighbours make room, as little as the legalizer
+# needs. Macros, pins and the outline stay fixed. The frozen cells that moved
+# are counted.
+set start_locations [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $start_masters $name]} {
-    lappend changed $inst
-    continue
-  }
-  if {$master ne [dict get $start_masters $name]} {
-    lappend changed $inst
-    if {![dict exists $head_names $name]} continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set start_locations [$inst getName] [$inst getLocation]
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set changed [dict create]
+set moved 0
+set moved_max 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    dict set changed $name $inst
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [dict get $start_masters $name]} {
+    dict set changed $name $inst
+  }
+  lassign [dict get $start_locations $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$distance > 0} {
+    incr moved
+    set moved_max [expr {max($moved_max, $distance)}]
+    dict set changed $name $inst
+  }
 }
+set changed [dict values $changed]
+puts [format "eco: %d frozen cells moved by legalization, at most %.3f um" $moved [ord::dbu_to_microns $moved_max]]
 
 set reroute [dict create]
 foreach inst $changed {
@@ -148,31 +163,13 @@ foreach inst $changed {
 }
 puts "eco: [llength $changed] cells added or changed, [dict size $reroute] nets changed"
 
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 86 "no net $name to reroute"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
 # Every wire is removed and the slice is routed again, globally and then in
 # detail, as the slice's own fix stage does. The global router leaves a net
 # with wires as it is. An incremental global route of the changed nets was
 # still in maze routing after 27 minutes on one thread, and a detailed route
 # of the changed nets alone among the old wires stopped twice on a pin
 # without access point (DRT-1231), each time 10 minutes into its first pass.
-set routed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    lappend routed [$net getName]
-  }
-}
+set routed [routed_nets]
 destroy_wires $routed
 puts "eco: wires of [llength $routed] nets removed for the route"
 
@@ -180,48 +177,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -allow_congestion -verbose
 
 # =============================================================================
-# Detailed route
+# Detailed route and fillers
 # =============================================================================
-# A pin among wires from an earlier session can have no access point
-# (DRT-1231). Its net loses its wires too, and the router starts again.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set attempts 10
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 16 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt == $attempts} {
-    utl::error FLW 87 "detailed route of the ECO failed: $message"
-  }
-  set names {}
-  foreach {- pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    set net  [[$inst findITerm [file tail $pin]] getNet]
-    lappend names [$net getName]
-  }
-  puts "eco: attempt $attempt stopped on [llength $names] pins without access, rerouting their nets"
-  destroy_wires [lsort -unique $names]
-}
-set violations [detailed_route_num_drvs]
-puts "eco: $violations violations after detailed routing, listed in $build/eco_drc.rpt"
-
-# =============================================================================
-# Filler cells
-# =============================================================================
-set fillers {}
-foreach cell $filler_cells {
-  foreach flavor {L SL R} {
-    lappend fillers [regsub {_L$} $cell "_$flavor"]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+route_with_retries $build/eco_drc.rpt eco
+place_fillers
 
 write_db $build/eco.odb

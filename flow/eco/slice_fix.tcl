@@ -1,0 +1,163 @@
+# =============================================================================
+# slice_fix.tcl
+# Repair on the extracted routes of the slice's kit-update ECO
+# =============================================================================
+# The ECO routes the whole slice again, so its nets are not the frozen ones.
+# ECO 2 and 3 each left two or more clock-gate SE pins over the 300 ps slew
+# limit on the new routes (337.5 ps, then 314.6 ps, after a 15% slew margin
+# before routing), and ECO 3 ended at +0.7 ps of hold after the trim. This
+# stage repairs slew, setup and hold on the ECO's extracted parasitics with
+# the updated rules, moves only the new and resized cells, and routes the
+# whole slice again on the guides, as the slice's own fix stage does.
+
+source flow/common/openroad.tcl
+source flow/slice/settings.tcl
+source flow/slice/reports.tcl
+source flow/eco/kit.tcl
+source flow/eco/route.tcl
+
+set build $::env(BUILD_DIR)
+
+read_db $build/eco.odb
+read_timing_views {SS FF}
+set_cell_choices
+set_dont_use $kit_banned_cells
+unset_dont_use BUFx2_ASAP7_75t_R
+set_layer_parasitics $signal_layers $clock_layers
+read_spef -corner SS $build/eco.spef
+read_spef -corner FF $build/eco.spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+report_slice "ECO routed, extracted, before the fix"
+
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+global_route -start_incremental
+
+# Load pins over the slew limit on the extracted routes. The resizer's
+# repair_design sees no wire here (EST-0027: with SPEF read it falls back
+# to wire load models), and in ECO 4 it left the SE net of 13 clock gates,
+# one BUFx24 along 136 um of the slice's lower edge, at 323.7 ps against
+# 300 ps. Each such net gets a buffer in front of its late loads and the
+# loads within slew_reach of them, placed at their centre.
+set slew_buffer BUFx4_ASAP7_75t_L
+set slew_reach  20.0
+proc late_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set late_nets [dict create]
+foreach pin [late_slew_pins] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 90 "slew violator $pin is not an instance pin"
+  }
+  if {[$iterm isOutputSignal]} continue
+  dict lappend late_nets [[$iterm getNet] getName] $iterm
+}
+dict for {name late} $late_nets {
+  set net [$block findNet $name]
+  set group {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    foreach pin $late {
+      lassign [$pin getAvgXY] - late_x late_y
+      if {abs($x - $late_x) + abs($y - $late_y) <= [ord::microns_to_dbu $slew_reach]} {
+        lappend group $iterm
+        break
+      }
+    }
+  }
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $group {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    lappend pins [get_pins [$iterm getName]]
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] \
+    [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
+  insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location $location \
+    -buffer_name slew_$name -net_name slew_${name}_net
+  puts "fix: $name buffered in front of [llength $group] of its loads ([llength $late] over the slew limit)"
+}
+if {[llength [late_slew_pins]] == 0 && [dict size $late_nets]} {
+  puts "fix: no slew violator left before legalization"
+}
+
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 5 -skip_buffer_removal
+
+set left 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $kit_banned_cells [[$inst getMaster] getName]] >= 0} {
+    incr left
+  }
+}
+if {$left} {
+  utl::error FLW 89 "repair added $left banned instances"
+}
+
+# Only the new and resized cells move: every other cell stays where it is
+# routed
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [[$inst getMaster] getName] ne [dict get $before $name]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set reroute [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+puts "fix: [llength $changed] cells added or resized, [dict size $reroute] nets changed"
+destroy_wires [dict keys $reroute]
+global_route -end_incremental
+
+# =============================================================================
+# Detailed route and fillers
+# =============================================================================
+# Every wire is routed again on the guides, as in the slice's own fix stage:
+# rerouting only the changed nets among untouched wires left violations
+# that the router's later rounds did not reach (slice run 26).
+destroy_wires [routed_nets]
+route_with_retries $build/fix_drc.rpt fix
+place_fillers
+
+write_db $build/fix.odb
