@@ -658,6 +658,18 @@ down to the bus edges on M7. The first global route with the copies (top run
 the outputs of copy B and the column gathers, where the wires still come down
 through the channel's own rows.
 
+The top's global route gives the router every track (no layer adjustment),
+where the slice's keeps 15% of each layer back, and the top's detailed route
+stalls at about 72,000 to 74,000 violations from its second round (runs 30
+and 31). Routed globally with the slice's 15% on top run 31's clock tree,
+the top overflows by 9,967 (M7 4,158, M5 1,902, M6 1,725), all of it within
+y = 190 to 230 um and nearly all within x = 380 to 510 um: the gather
+channel's left half with the edges of slices 2 and 4 next to it, where copy
+B's outputs, the column gathers' inputs and the crossing into the column
+channel meet (runs/top_run31.rst). The budget above holds for the cuts, but
+not for this area, whose wires turn down to the bus edges. The plan must
+take wires out of it before the top can route.
+
 7.7 Route view of the slice
 ---------------------------
 
@@ -850,7 +862,13 @@ wcb_top      M8, M9      meshes over the whole outline, with via stacks from
 The top's M5 straps are 0.312 um wide and 10.8 um apart for each rail. In
 the gather channel one M8 strap of each rail runs along a row edge, so the
 far rows draw their current along 5 um of M5, and straps of 0.12 um dropped
-up to 37 mV there under the workload.
+up to 37 mV there under the workload. The channels' straps must reach the
+rails of the rows next to each slice: with a 0.54 um halo around the slices
+in the grid as well as in the rows, the lower channel's VSS straps began
+above its lowest VSS rail, which was then fed only from the channel's ends
+(4.73% in the flow's estimate on top run 30's placement). The grid has no
+halo around the slices, and the same placement then read 1.84% on VSS
+(runs/top_run31.rst).
 
 The top is fed through bump footprints, a 16 um pad every 50 um for each rail,
 each feeding the M9 straps that it covers. The outline holds about 60 such
@@ -1007,15 +1025,26 @@ SLVT flops                                         0
 Hold repair is the part of the update that the setup margin does not cover.
 At FF with 10 ps input slew, HB4xp67 gives about 38 ps at 0.72 fF and BUFx2
 about 14 ps at 1.44 fF, so a hold path repaired with one HB4xp67 loses about
-24 ps or more when that cell is replaced. Wherever the frozen levels repaired hold with
-these cells, the ECO replaces each one with enough BUFx2 cells to keep its
-delay at FF and then repairs hold again. If every one of the 1,420 SRAM inputs
-of a slice carries one HB cell, that adds up to 2,840 cells per slice, which
-are placed in the pin channels and the space behind them. ECO 1 of slice run
-30 replaced each of its 2,219 ``HB4xp67`` by three ``BUFx2`` (about 35 ps at
-FF against 32 to 41 ps) and added 373 hold buffers, 4,812 cells in all, and
-its global route overflowed where the chains were legalized, so the rule is
-open (runs/slice_eco1.rst).
+24 ps or more when that cell is replaced. No legal cell of x1 drive or more
+has that delay alone, and the requirements bound only the SLVT share, so
+RVT is the ECO's hold delay cell: each LVT ``HB4xp67`` becomes two
+``BUFx2_ASAP7_75t_R`` (14 to 17 ps each at FF into 1.44 to 2.88 fF), the
+first in the old cell's place (two sites narrower) and the second beside
+it, three sites more than the old cell. The nine SLVT ones, which the setup
+trim had swapped for speed, become two LVT ``BUFx2``. Hold is then repaired
+again with ``BUFx2_ASAP7_75t_R`` as the only RVT cell that repair may use,
+and every standard cell may move in legalization, so that the new cells go
+beside the ones that they serve; macros, pins and the outline stay fixed.
+ECO 1 of slice run 30 used three LVT ``BUFx2`` per cell with the frozen
+cells locked, and its global route overflowed where the chains were
+legalized (runs/slice_eco1.rst). ECO 2 to 5 used the rule above
+(runs/slice_eco2.rst). The slice's ECO routes the whole slice again on the
+new placement, so its nets are not the frozen ones: a second stage extracts
+the ECO's routes, buffers any net whose loads are over the slew limit,
+repairs setup and hold there with only new and resized cells moving, and
+routes again on the guides. ECO 5 passed the slice's sign-off checks with
+3,021 cells added and none removed; its figures are in the ECO note (ECO
+Note, section 2).
 
 14 Verification
 ===============

@@ -68,6 +68,9 @@ Run  Record                   ENTRIES  Queue    Stage  Parasitics  WNS     TNS  
 30   slice_run30              33       4        route  --          --      --        --      0         0      --     28,857
 30   slice_run30              33       4        final  X           +31.8   0         +8.7    0         0      7,718  28,993
 E1   slice_eco1               33       4        grt    G           +26.4   0         +10.0   11,776    --     --     33,805
+E2   slice_eco2               33       4        final  X           +12.8   0         +6.1    0         0      --     --
+E3   slice_eco2               33       4        final  X           +7.0    0         +0.7    0         0      --     --
+E5   slice_eco2               33       4        final  X           +6.9    0         +7.3    0         0      7,874  32,014
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -134,7 +137,11 @@ cts and grt rows give the figures after each stage's repair, the grt row's
 hold the FF pass, and its final row the database after the trim, which
 gave SIGNOFF PASS. Row E1 is the kit-update ECO of run 30's final database
 (``runs/slice_eco1.rst``), with slack before routing on the frozen routes
-extracted with the updated rules; its detailed route had not ended.
+extracted with the updated rules; its detailed route had not ended. Rows E2,
+E3 and E5 are later ECOs of the same database with RVT ``BUFx2`` pairs in
+place of the banned cells (``runs/slice_eco2.rst``), with sign-off's worst
+setup and hold slack over all corners on the updated rules; E4, which
+left a slew miss, was run again as E5 with the same stages before its fix.
 
 2 Top
 =====
@@ -206,6 +213,13 @@ Run  Record                Stage   Parasitics  WNS      TNS       Hold    Overfl
 30   top_run30             place   P           -63.2    -12,959   +8.5    --        --      127,773  39,681
 30   top_run30             cts     G           -44.2    -5,762    -37.7   yes       --      128,913  44,032
 30   top_run30             grt     G           -81.0    -22,539   -62.9   164       --      128,922  44,118
+31   top_run31             place   P           -56.4    -13,526   +8.5    --        --      127,776  39,687
+31   top_run31             cts     G           -95.1    -34,896   -54.4   yes       --      128,924  44,056
+31   top_run31             grt     G           -65.0    -17,699   -41.5   214       --      128,934  44,155
+31   top_run31             route   --          --       --        --      --        74,051  --       44,155
+31b  top_run31             place   P           -95.1    -24,626   +8.6    --        --      127,785  39,732
+31b  top_run31             cts     G           -99.9    -12,863   -26.7   yes       --      128,953  44,098
+31b  top_run31             grt     G           -86.6    -18,935   -34.5   194       --      128,960  44,165
 ===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -289,3 +303,9 @@ run with IN1 in three copies, on the views of slice run 30, with full global
 routes on the route view of the slice (``runs/top_run30.rst``). Its placement
 is timing-driven only, and its grt row gives the figures after the balance
 on the routes.
+
+Run 31 fed the channels' edge rails (no halo around the slices in the grid)
+and legalized the repaired placement with a site of padding on each side of
+every cell; trial 31b used two sites, under ``build/wcb_top_b``
+(``runs/top_run31.rst``). Run 31's route row counts the router's violations
+after its second round, where it was stopped.

@@ -50,8 +50,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # took 27.6 of the 91.8 um height of a slice from the horizontal routes
 # across it, and M6 over the slices held most of the global route's
 # overflow. Two rows of cuts a stack leave 450 stacks a rail in each slice.
+# The grid has no halo around the slices. With the rows' halo of 0.54 um
+# there as well, the lower channel's VSS M5 straps in top run 30 began at
+# y = 101.50 um, above its lowest VSS rail (y = 100.98 um), which was then
+# fed only at the channel's ends: the run's worst VSS drop (4.73%, flow
+# estimate) lay on that rail. Without the halo the straps reach it.
 define_pdn_grid -name slices -macro -cells wcb_slice -voltage_domains CORE \
-    -halo [lrepeat 4 $macro_halo]
+    -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $slice_via_rows
 
 pdngen

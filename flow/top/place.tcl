@@ -413,6 +413,24 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# -----------------------------------------------------------------------------
+# Padding in legalization (trials)
+# -----------------------------------------------------------------------------
+# PLACE_PADDING gives every cell that many sites of padding on each side
+# while the repaired placement is legalized, which spreads clusters into the
+# free rows next to them. In run 30 the gather channel came out 91 to 100%
+# full over x = 390 to 480 um (10 um bins) with the channel about half full.
+# One site a side (top run 31) took the densest bin to 0.91 and two (trial
+# 31b) to 0.84, but run 31's detailed route was no better: 96,722
+# violations in its first round and 74,051 in its second (run 30: 95,275
+# and 71,982). The default is no padding. The placer's incremental mode
+# ignored the stage's density (target 0.14), unlocked the held cells and
+# took the wire length from 1.59 to 3.46 million um within 310 iterations.
+set legalize_padding 0
+if {[info exists ::env(PLACE_PADDING)]} {
+    set legalize_padding $::env(PLACE_PADDING)
+}
+set_placement_padding -global -left $legalize_padding -right $legalize_padding
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
@@ -430,6 +448,7 @@ repair_timing -setup -setup_margin 25 -max_utilization 70 -skip_buffer_removal
 # rows, need a longer reach than the default: one was left unplaced in the
 # first placement with scan_en as an asynchronous input
 detailed_placement -max_displacement $legalize_reach
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

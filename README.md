@@ -39,28 +39,39 @@ shift, four-state simulation, SLVT share and utilization checks pass on it.
 The top's last routed database is still run 25's (`runs/top_run25.rst`),
 with 33,634 router violations. Since then, the global router's halving of
 M6 over the slices was traced to its transition-layer rule
-(`runs/top_m6_capacity.rst`): it halves M6 over any block with an M5
-obstruction. Full global routes now run on a copy of the slice abstract
-without that obstruction while the top blocks M5 over each slice. IN1 is
-held in three copies by slice group, reviewed first (rows R26 to R34 of the
-design review) and tested by a directed run of IN1 stalls. Top run 30
-(`runs/top_run30.rst`), on slice run 30's views, brought the global-route
-overflow from 2,181 (run 29) to 164, with setup -81.0 ps and hold -62.9 ps
-on the routes and core skew across the hierarchy of 73.6 ps at SS and
-75.9 ps at FF there. Its detailed route had not ended when this was
-written. The global placer's routability rounds diverged in every trial
-with the copies, so the top is placed timing-driven only. The top's own
-cell count (29,197 at synthesis, 44,032 after the clock tree) is far above
-the 18,000 of the requirements, and the flow's grid analysis reads up to
-4.73% of drop against the notch's edge (estimate).
+(`runs/top_m6_capacity.rst`), and full global routes run on a copy of the
+slice abstract without its M5 obstruction. IN1 is held in three copies by
+slice group, reviewed first (rows R26 to R34 of the design review) and
+tested by a directed run of IN1 stalls. Top run 30 (`runs/top_run30.rst`)
+brought the global-route overflow from 2,181 (run 29) to 164, but its
+detailed route stalled at about 72,000 violations from its second round.
+Top run 31 (`runs/top_run31.rst`) fed the channels' edge rails, which took
+the flow's worst VSS drop from 4.73% to 1.84% (estimate), and spread the
+densest rows, which left the router's count where it was (74,051 after the
+second round). Routed globally with the 15% of each layer that the slice's
+flow keeps back, the top overflows by 9,967 within the gather channel's
+left half and the slice edges beside it: the top's global route counts
+every track and so hides a real shortage there, and the plan must take
+wires out of that area before the top can route. The global placer's
+routability rounds diverged in every trial with the copies, so the top is
+placed timing-driven only. The top's own cell count (29,197 at synthesis,
+44,056 after the clock tree) is far above the 18,000 of the requirements.
 
 The kit update is scripted (`scripts/kit_update.py`, with a test of broken
-inputs in CI), and its first ECO of the frozen slice (`runs/slice_eco1.rst`)
-replaced every banned cell but overflowed in global routing, so neither ECO
-level is signed off. A probe of the testbench found that a slice never puts
-a line into entries 31 and 32: `wr_ready` falls at 30 valid entries, so at
-most 31 of the 33 entries of the Interface hold a line. Mutants in those
-entries survive. This is listed in `signoff/pending` and is not fixed.
+inputs in CI). The slice's ECO (`make slice-kit-eco`, `runs/slice_eco2.rst`,
+ECO 5) replaces each of the 2,219 banned `HB4xp67` by two RVT `BUFx2`,
+repairs hold, routes the slice again, repairs slew, setup and hold on its
+own extracted routes and routes once more. It gave **SIGNOFF PASS** for
+`wcb_slice_eco` (29 checks; setup +6.9 ps and hold +7.3 ps on the updated
+extraction rules) in the run that recorded its figures in
+`runs/signoff.csv`; the run before it had failed only `record`. The own checks pass on it except
+utilization (53.04% against 52 +/- 1%, since the ECO adds cells in the
+frozen outline). The top's ECO is not done: the top is not routed.
+`make handoff` gathers the slice's views of both states; the top's are
+missing. A probe of the testbench found that a slice never puts a line
+into entries 31 and 32: `wr_ready` falls at 30 valid entries, so at most 31
+of the 33 entries of the Interface hold a line. Mutants in those entries
+survive. This is listed in `signoff/pending` and is not fixed.
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
@@ -95,10 +106,11 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top's own size | about 18,000 cells | 29,197 cells at synthesis with IN1 in three copies (counts 13,861), 39,681 placed with 11,591 repair buffers, 44,032 after the clock tree and its repair (see `signoff/pending`); run 25: 36,122 placed | top run 30, `runs/top_run30.rst` |
 | Top setup at placement | within about 5% of the period (-59 ps) | -63.2 ps on 621 release outputs, hold +8.5 ps (ideal clocks); run 25: +28.2 ps | top run 30, `runs/top_run30.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r, and on slice run 27's final netlist alone (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 30 (IN1 in three copies, global routes on the route view of the slice): setup -44.2 ps and hold -37.7 ps after the clock stage's repair; on the global routes 164 overflow (M6 resources 4.62 M against 2.52 M in run 29), setup -81.0 ps and hold -62.9 ps after the balance; detailed route not ended when recorded. run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance); run 29: 2,181 overflow, setup -150.5 ps, hold -72.8 ps | top runs 25 to 30, `runs/top_run30.rst`, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst`, `runs/top_run29.rst` |
-| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | run 30, own grid analysis at TT with 233 mW assumed: 2.67% VDD, 4.73% VSS against the notch's edge (estimate); run 25: own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top runs 30 and 25, `runs/top_run30.rst`, `runs/top_run25.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 31 (one site of padding in legalization): setup -95.1 ps and hold -54.4 ps after the clock stage's repair; on the global routes 214 overflow, setup -65.0 ps and hold -41.5 ps after the balance; detailed route 96,722 and 74,051 violations after rounds 0 and 1, stopped; with the slice's 15% layer adjustment the same tree overflows by 9,967 (diagnostic). run 30 (IN1 in three copies, global routes on the route view of the slice): setup -44.2 ps and hold -37.7 ps after the clock stage's repair; on the global routes 164 overflow (M6 resources 4.62 M against 2.52 M in run 29), setup -81.0 ps and hold -62.9 ps after the balance; detailed route not ended when recorded. run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance); run 29: 2,181 overflow, setup -150.5 ps, hold -72.8 ps | top runs 25 to 31, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst`, `runs/top_run29.rst` |
+| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | run 31's grid (no halo around the slices) on run 30's placement flow, own grid analysis at TT with 233 mW assumed: 2.67% VDD at IN0's clock gates before the tree, 1.84% VSS (estimate); run 30, own grid analysis at TT with 233 mW assumed: 2.67% VDD, 4.73% VSS against the notch's edge (estimate); run 25: own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top runs 31, 30 and 25, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 30: passed in both modes at SS and FF (setup +32.8 ps, hold +8.5 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 30, top run 25, `signoff` (slack), commits de0aee4 and 7de746b |
 | Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance; run 27: 57.5 ps at SS and 65.8 ps at FF there; run 28: 223.8 ps at SS; run 29: 78.3 ps at SS and 99.9 ps at FF there; run 30: 73.6 ps at SS and 75.9 ps at FF there | top runs 25 to 30, `runs/top_run25.rst`, `runs/top_run26.rst` |
+| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 5: no banned instance (own check; 2,219 in the frozen database), 3,021 cells added, 0 removed, 2,279 resized, 2,983 moved, 28,555 nets rerouted, pins, pin order, outline and logic unchanged; setup +6.9 ps and hold +7.3 ps on the updated extraction rules, **SIGNOFF PASS** (29 checks, in the run with `--record`); SLVT 1.6%, scan shift and four-state passed, utilization 53.04% (own check, missed) | slice ECO 5, `runs/slice_eco2.rst`, `signoff` on `signoff/wcb_slice_eco.toml` |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 30: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 30, top run 25, `signoff`, commits de0aee4, 7de746b and d6ddbe4 |
 
 ## Using the repository
@@ -115,7 +127,10 @@ at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`.
 | `make model` | Both Murphi models (outside CI) |
 | `make slice` | The slice flow to GDS, stage by stage, into `build/wcb_slice` (synthesis, floorplan, grid, placement, scan, clock tree, global route, repair on global routes at SS and then at FF, detailed route, threshold-voltage swaps on the routed database, the fix stage (hold buffers at FF, upsized slew drivers and a new route on the guides), extraction, stream) |
 | `make top` | The top flow to GDS, stage by stage, into `build/wcb_top` (synthesis, floorplan, grid, placement, scan, clock tree, global route, detailed route, extraction, stream with the slice's GDS merged); it needs the slice's GDS and its views (`make -f flow/Makefile slice-views`) |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks below; it takes hours and stays out of CI |
+| `make slice-kit-eco` | The kit update's copies (`make kit-update`) and the slice's ECO on its frozen database, into `build/wcb_slice_eco` (replacement, repair, route; repair on its own extracted routes and a second route; extraction, setup trim, stream) |
+| `make slice-eco-checks` | The project's own checks on the slice's ECO database: no banned instance, design figures, scan shift and four-state |
+| `make handoff` | The hand-off views of each state into `build/handoff` (GDS, netlist, SPEF per corner, the slice's LEF and Liberty per corner, SDC per mode); it stops at the top, which is not routed |
+| `make signoff` | Both levels from a clean checkout to GDS and the slice's ECO, the whole `signoff` run of each level, and the project's own checks below; it takes hours and stays out of CI |
 | `make scan-shift-slice`, `make four-state-slice` (and `-top`) | The project's own netlist simulations of a level's final netlist: a shift through every scan chain, and a four-state run in which no control output is unknown after reset |
 | `make own-checks-slice`, `make own-checks-top` | The project's own checks of the final databases: flat timing and core skew across the hierarchy, SLVT share, utilization, channels, cell counts and the IR split |
 
@@ -128,6 +143,8 @@ at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests
   meet.
 - `doc/integration.rst`: what the chip team receives and must provide.
+- `doc/eco_note.rst`: the kit update's changes by level, with timing before
+  and after.
 - `doc/design_review.rst`: review findings and the test or run for each.
 - `doc/model_checking.rst`, `doc/verification.rst`: the protocol models and
   the testbench.
