@@ -259,7 +259,9 @@ Class                  Cells                                  Count
 
 ``make check-banned-slice`` runs the check on ``build/wcb_slice/final.odb``
 (make variable ``CHECK_DB``), writes the list first when the kit or the
-script has changed, and logs to ``build/check_banned/slice.log``.
+script has changed, and logs to ``build/check_banned/slice.log`` (make
+variable ``CHECK_NAME``). ``make slice-eco-checks`` runs it on the slice's
+ECO database, with the design figures, scan shift and four-state checks.
 
 6.2 Results
 -----------
@@ -284,6 +286,16 @@ every cell with a drive below x1, which covers all the banned logic cells, and
 the SLVT flops. Hold repair from the clock-tree stage on takes its buffers
 from ``HB1xp67`` to ``HB4xp67``, which the update bans, so the ECO must
 replace every hold buffer of the frozen slice.
+
+On the final databases of slice run 30 and of its ECO 5
+(``runs/slice_eco2.rst``):
+
+===============================================  ==================  ======
+Database                                         Banned instances    Result
+===============================================  ==================  ======
+``build/wcb_slice/final.odb``                    2,219 ``HB4xp67``   fail
+``build/wcb_slice_eco/final.odb``                0                   pass
+===============================================  ==================  ======
 
 7 Results
 =========

@@ -110,6 +110,13 @@ level yet. The run with ``--record`` that followed wrote the row and gave:
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS wcb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+A plain run at commit 96a74cb, with the row committed, compared the
+figures with it:
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Its figures, with the frozen database of run 30 timed with the updated
 rules (``make kit-timing-slice``, runs/slice_run30.rst) beside them:
 

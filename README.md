@@ -62,9 +62,9 @@ inputs in CI). The slice's ECO (`make slice-kit-eco`, `runs/slice_eco2.rst`,
 ECO 5) replaces each of the 2,219 banned `HB4xp67` by two RVT `BUFx2`,
 repairs hold, routes the slice again, repairs slew, setup and hold on its
 own extracted routes and routes once more. It gave **SIGNOFF PASS** for
-`wcb_slice_eco` (29 checks; setup +6.9 ps and hold +7.3 ps on the updated
-extraction rules) in the run that recorded its figures in
-`runs/signoff.csv`; the run before it had failed only `record`. The own checks pass on it except
+`wcb_slice_eco` (30 checks, its figures compared with those recorded in
+`runs/signoff.csv`; setup +6.9 ps and hold +7.3 ps on the updated
+extraction rules), at commit 96a74cb. The own checks pass on it except
 utilization (53.04% against 52 +/- 1%, since the ECO adds cells in the
 frozen outline). The top's ECO is not done: the top is not routed.
 `make handoff` gathers the slice's views of both states; the top's are
@@ -110,7 +110,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | run 31's grid (no halo around the slices) on run 30's placement flow, own grid analysis at TT with 233 mW assumed: 2.67% VDD at IN0's clock gates before the tree, 1.84% VSS (estimate); run 30, own grid analysis at TT with 233 mW assumed: 2.67% VDD, 4.73% VSS against the notch's edge (estimate); run 25: own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top runs 31, 30 and 25, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 30: passed in both modes at SS and FF (setup +32.8 ps, hold +8.5 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 30, top run 25, `signoff` (slack), commits de0aee4 and 7de746b |
 | Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance; run 27: 57.5 ps at SS and 65.8 ps at FF there; run 28: 223.8 ps at SS; run 29: 78.3 ps at SS and 99.9 ps at FF there; run 30: 73.6 ps at SS and 75.9 ps at FF there | top runs 25 to 30, `runs/top_run25.rst`, `runs/top_run26.rst` |
-| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 5: no banned instance (own check; 2,219 in the frozen database), 3,021 cells added, 0 removed, 2,279 resized, 2,983 moved, 28,555 nets rerouted, pins, pin order, outline and logic unchanged; setup +6.9 ps and hold +7.3 ps on the updated extraction rules, **SIGNOFF PASS** (29 checks, in the run with `--record`); SLVT 1.6%, scan shift and four-state passed, utilization 53.04% (own check, missed) | slice ECO 5, `runs/slice_eco2.rst`, `signoff` on `signoff/wcb_slice_eco.toml` |
+| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 5: no banned instance (own check; 2,219 in the frozen database), 3,021 cells added, 0 removed, 2,279 resized, 2,983 moved, 28,555 nets rerouted, pins, pin order, outline and logic unchanged; setup +6.9 ps and hold +7.3 ps on the updated extraction rules, **SIGNOFF PASS** (30 checks); SLVT 1.6%, scan shift and four-state passed, utilization 53.04% (own check, missed) | slice ECO 5, `runs/slice_eco2.rst`, `signoff` on `signoff/wcb_slice_eco.toml`, commit 96a74cb |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 30: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 30, top run 25, `signoff`, commits de0aee4, 7de746b and d6ddbe4 |
 
 ## Using the repository
