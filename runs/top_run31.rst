@@ -33,8 +33,19 @@ VSS      4.73%, lower channel's lowest  1.84%, at the slices' centres
 The VDD point is unchanged: it lies on one row at the hub's right end, at
 the clock gates of IN0 (``u_skid_gate``, ``u_head_gate``), which before the
 clock tree drive their gated flops directly, so that the analysis lays the
-whole gated net's switching on them. It has not been analysed after the
-tree.
+whole gated net's switching on them. The same analysis on run 31's
+clock-tree database (a session of its own, at TT) reads:
+
+.. code-block:: text
+
+   power: top 19.9 mW over 44056 cells, slice estimate 35.9 mW (10.9 logic)
+   VDD  Percentage drop  : 2.54 %   worst at gen_slice[3].u_slice (586.0, 264.1)
+   VSS  Percentage drop  : 2.32 %   worst at gen_slice[4].u_slice (418.2, 158.2)
+
+After the tree the clock gates' point is gone, and both worst points lie at
+the centre of a slice, where the analysis lays each slice's estimated
+current on one point of the slice's cell; sign-off's own IR check of the
+top has not been run on it.
 
 2 Placement: spread after repair
 ================================
