@@ -658,17 +658,20 @@ down to the bus edges on M7. The first global route with the copies (top run
 the outputs of copy B and the column gathers, where the wires still come down
 through the channel's own rows.
 
-The top's global route gives the router every track (no layer adjustment),
-where the slice's keeps 15% of each layer back, and the top's detailed route
-stalls at about 72,000 to 74,000 violations from its second round (runs 30
-and 31). Routed globally with the slice's 15% on top run 31's clock tree,
+Up to top run 31 the top's global route gave the router every track (no
+layer adjustment), where the slice's keeps 15% of each layer back, and the
+top's detailed route stalled at about 72,000 to 74,000 violations from its
+second round (runs 30 and 31). Routed globally with the slice's 15% on top run 31's clock tree,
 the top overflows by 9,967 (M7 4,158, M5 1,902, M6 1,725), all of it within
 y = 190 to 230 um and nearly all within x = 380 to 510 um: the gather
 channel's left half with the edges of slices 2 and 4 next to it, where copy
 B's outputs, the column gathers' inputs and the crossing into the column
 channel meet (runs/top_run31.rst). The budget above holds for the cuts, but
-not for this area, whose wires turn down to the bus edges. The plan must
-take wires out of it before the top can route.
+not for this area, whose wires turn down to the bus edges. On the guides
+of that adjusted route the detailed route read 56,040 and 32,609 violations
+after two rounds, so the top's global route keeps 15% of each layer back as
+the slice's does. The plan must still take wires out of that area before
+the top can route.
 
 7.7 Route view of the slice
 ---------------------------

@@ -133,9 +133,24 @@ track, and the detailed router then cannot place what the guides hold.
 This area needs fewer wires: the wiring budget (Specification, section 7.5)
 holds at the four cuts but not where the wires turn down to the bus edges.
 
+The tree database was then routed in detail on those guides, in the same
+session on eight threads, for two rounds, with no repair or balance on the
+routes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 56040.
+   [INFO DRT-0199]   Number of violations = 32609.
+
+against 96,722 and 74,051 on the flow's guides. Of the 29,595 markers that
+the second round's report listed (at most 10,000 of a kind), 69% lay in
+the gather channel and 20% in the hub. The flow's global route stage now
+keeps 15% of each layer back (``flow/top/grt.tcl``); the whole flow with it,
+repair and balance on those routes included, has not been run.
+
 5 Not done
 ==========
 
 No repair on the routes, no routed database, no sign-off run and no own
-check of the top. The IR analysis after the clock tree was not run. The
-plan's change that section 4 calls for was not made in this run.
+check of the top. The plan's change that section 4 calls for, fewer wires
+in the gather channel's left half, was not made.

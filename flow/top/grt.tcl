@@ -22,7 +22,14 @@ set_propagated_clock [all_clocks]
 # 1,099 on the tree of run 22, and the detailed router is left to clear
 # what remains. The incremental sessions below keep the grid that this
 # route builds on the route view, with M6 whole over the slices.
+# Each routing layer keeps 15% of its tracks back, as in the slice's flow.
+# With every track counted the route of top run 31 reported 214 overflow and
+# its detailed route stood at 96,722 and 74,051 violations after two rounds;
+# on the same tree with 15% kept back the global route reported 9,967 and
+# the detailed route on its guides 56,040 and 32,609 (runs/top_run31.rst).
+set grt_adjustment 0.15
 swap_to_route_view
+set_global_routing_layer_adjustment [join $signal_layers -] $grt_adjustment
 global_route -congestion_iterations $grt_iterations -allow_congestion \
     -congestion_report_file $build/grt_congestion.rpt -verbose
 swap_to_slice_view

@@ -51,8 +51,10 @@ densest rows, which left the router's count where it was (74,051 after the
 second round). Routed globally with the 15% of each layer that the slice's
 flow keeps back, the top overflows by 9,967 within the gather channel's
 left half and the slice edges beside it: the top's global route counts
-every track and so hides a real shortage there, and the plan must take
-wires out of that area before the top can route. The global placer's
+every track and so hides a real shortage there. A detailed route on the
+guides of that adjusted route halved the router's count (32,609 after its
+second round), and the flow's global route now keeps the 15% back; the plan
+must still take wires out of that area before the top can route. The global placer's
 routability rounds diverged in every trial with the copies, so the top is
 placed timing-driven only. The top's own cell count (29,197 at synthesis,
 44,056 after the clock tree) is far above the 18,000 of the requirements.
@@ -106,7 +108,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top's own size | about 18,000 cells | 29,197 cells at synthesis with IN1 in three copies (counts 13,861), 39,681 placed with 11,591 repair buffers, 44,032 after the clock tree and its repair (see `signoff/pending`); run 25: 36,122 placed | top run 30, `runs/top_run30.rst` |
 | Top setup at placement | within about 5% of the period (-59 ps) | -63.2 ps on 621 release outputs, hold +8.5 ps (ideal clocks); run 25: +28.2 ps | top run 30, `runs/top_run30.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r, and on slice run 27's final netlist alone (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 31 (one site of padding in legalization): setup -95.1 ps and hold -54.4 ps after the clock stage's repair; on the global routes 214 overflow, setup -65.0 ps and hold -41.5 ps after the balance; detailed route 96,722 and 74,051 violations after rounds 0 and 1, stopped; with the slice's 15% layer adjustment the same tree overflows by 9,967 (diagnostic). run 30 (IN1 in three copies, global routes on the route view of the slice): setup -44.2 ps and hold -37.7 ps after the clock stage's repair; on the global routes 164 overflow (M6 resources 4.62 M against 2.52 M in run 29), setup -81.0 ps and hold -62.9 ps after the balance; detailed route not ended when recorded. run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance); run 29: 2,181 overflow, setup -150.5 ps, hold -72.8 ps | top runs 25 to 31, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst`, `runs/top_run29.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 31 (one site of padding in legalization): setup -95.1 ps and hold -54.4 ps after the clock stage's repair; on the global routes 214 overflow, setup -65.0 ps and hold -41.5 ps after the balance; detailed route 96,722 and 74,051 violations after rounds 0 and 1, stopped; with the slice's 15% layer adjustment the same tree overflows by 9,967, and a detailed route on those guides reads 56,040 and 32,609 violations after rounds 0 and 1 (diagnostic; the flow's grt stage now keeps 15% back, not yet run whole). run 30 (IN1 in three copies, global routes on the route view of the slice): setup -44.2 ps and hold -37.7 ps after the clock stage's repair; on the global routes 164 overflow (M6 resources 4.62 M against 2.52 M in run 29), setup -81.0 ps and hold -62.9 ps after the balance; detailed route not ended when recorded. run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance); run 29: 2,181 overflow, setup -150.5 ps, hold -72.8 ps | top runs 25 to 31, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst`, `runs/top_run29.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | run 31's grid (no halo around the slices) on run 30's placement flow, own grid analysis at TT with 233 mW assumed: 2.67% VDD at IN0's clock gates before the tree, 1.84% VSS (estimate); on run 31's clock tree 2.54% VDD and 2.32% VSS at slice centres, where the analysis lumps each slice's current (estimate); run 30, own grid analysis at TT with 233 mW assumed: 2.67% VDD, 4.73% VSS against the notch's edge (estimate); run 25: own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top runs 31, 30 and 25, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 30: passed in both modes at SS and FF (setup +32.8 ps, hold +8.5 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 30, top run 25, `signoff` (slack), commits de0aee4 and 7de746b |
 | Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance; run 27: 57.5 ps at SS and 65.8 ps at FF there; run 28: 223.8 ps at SS; run 29: 78.3 ps at SS and 99.9 ps at FF there; run 30: 73.6 ps at SS and 75.9 ps at FF there | top runs 25 to 30, `runs/top_run25.rst`, `runs/top_run26.rst` |
