@@ -8,9 +8,14 @@ pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the hazards of the design itself. Only
 faults that could be shown with a failing case were reported. Rows R1 to R14
 came from that review. Rows R15 to R20 were found in the same way while the
-specification was written, and rows R21 to R23 by a second review of the
-plan. Rows R24 and R25 came from the slice's timing after its clock tree. Rows R26 to R34 came from a review of the copies of IN1, an architecture change made after the top's first routed runs, against the requirements and the specification alone. The fixes are in the Analcime-WCB Specification
-except where a row says otherwise.
+specification was written, and rows R21 to R23 by a second review of the plan.
+Rows R24 and R25 came from the slice's timing after its clock tree. Rows R26
+to R34 came from a review of the copies of IN1, an architecture change made
+after the top's first routed runs, against the requirements and the
+specification alone. Rows R35 to R43 came from two reviews of the same kind,
+one of the split of IN1 into one copy for each slice column and one of the
+hub's copies and the read pointer's copies. The fixes are in the Analcime-WCB
+Specification except where a row says otherwise.
 
 High severity marks lost, repeated or misordered data, a deadlock, or a target
 that cannot be met. Medium marks a target met only after a change, or a stated
@@ -323,4 +328,65 @@ The findings are listed below.
 |     |        | that the three copies stay separate  | in synthesis.                   |                                |
 |     |        | registers, which equivalence by      |                                 |                                |
 |     |        | register name needs.                 |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R35 | high   | With copy A split, the plan said the | Section 4.5 gives the target    | steer run: stalls in slice 0   |
+|     |        | hub's target loads only under the    | the valid bit's rule (load,     | with writes behind to other    |
+|     |        | load enable and also that each       | hold while its slice's wr_ready | groups. Equivalence of the     |
+|     |        | copy's valid bit equals it. A target | is 0, clear otherwise) and the  | top.                           |
+|     |        | left at slice 0 after slice 0 took   | load enable in full. The RTL's  |                                |
+|     |        | its write, with slice 0's wr_ready   | target already clears when no   |                                |
+|     |        | then at 0, would hold a write for    | slice of IN1 is stalled.        |                                |
+|     |        | slice 5 in IN0 with IN1 empty.       |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R36 | medium | Synthesis merges equal registers. A  | Every flop of the copies, the   | Placement of top run 32: 624,  |
+|     |        | copy's valid bit equals the hub's    | hub's target and the pointer    | 624, 625, 625, 624, 624, 8 and |
+|     |        | target bit of its slice, and the     | copies is marked keep. The      | 8 flops.                       |
+|     |        | eight read pointer copies are equal, | placement stage stops unless    |                                |
+|     |        | so a merge would bring back the long | each copy has its flop count.   |                                |
+|     |        | nets that the copies remove.         |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R37 | medium | A copy now stands within about 10 um | Hold is repaired on the top's   | Clock-tree stage of top run    |
+|     |        | of its pins, so its 3,746 outputs    | timing at FF. The plan now      | 32: 2,937 hold buffers in the  |
+|     |        | have almost no wire delay for the    | quotes the measured count, and  | whole top. The top's ECO.      |
+|     |        | 120 ps hold budget at FF. The plan   | the ECO replaces banned hold    |                                |
+|     |        | estimated 2,500 hold cells for three | cells as in the slice.          |                                |
+|     |        | copies, and a recount gave 7,500 to  |                                 |                                |
+|     |        | 11,200 HB4xp67, which the kit update |                                 |                                |
+|     |        | bans.                                |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R38 | medium | The feed's branch to the right       | Each bit gets a second buffer   | Placement and global route of  |
+|     |        | column runs up to 330 um of M6 over  | in the column channel between   | top run 33.                    |
+|     |        | slices 2 and 3 and 300 um of M7,     | slices 2 and 3, at the height   |                                |
+|     |        | with no row under it, about 470 to   | of its crossing buffer          |                                |
+|     |        | 575 ps of transition at the far      | (sections 7.3 and 7.5).         |                                |
+|     |        | copies, and repair could buffer it   |                                 |                                |
+|     |        | only in the channels.                |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R39 | low    | The wiring budget counted the M6     | The cuts at x = 502 um are      | Global route of top run 33.    |
+|     |        | band over slices 2 and 3 twice at x  | counted over the band that each |                                |
+|     |        | = 502 um and put the feed in the     | bus uses: 970 wires, 51% of the |                                |
+|     |        | lower channel, where it does not     | M6 tracks over slices 2 and 3   |                                |
+|     |        | run.                                 | and the release strip.          |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R40 | low    | A slice's write bus now carries      | Both sections say so. The slice | Testbench and equivalence of   |
+|     |        | IN0's next write while its wr_valid  | ignores its write bus while     | the top.                       |
+|     |        | is 0, and a stalled write waits only | wr_valid is 0.                  |                                |
+|     |        | in its own copy, which sections 4.3  |                                 |                                |
+|     |        | and 4.5 did not say.                 |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R41 | low    | No run stalled a copy of the new     | The steer run stalls a slice of | steer run, with faults planted |
+|     |        | split while IN0 held a write for the | each copy with writes behind it | in copies B1, C1 and B0.       |
+|     |        | copy's other slice or another copy.  | for the copy's other slice and  |                                |
+|     |        |                                      | for other copies.               |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R42 | low    | Flop and scan counts and the size    | Sections 4.5, 6.2, 10 and 12.1  | Synthesis and placement timing |
+|     |        | tables were left at three copies,    | give 3,128 added flops, about   | of top run 32 (IN1 feed +299.3 |
+|     |        | and the length of the path from IN0  | 8,700 scan flops, the synthesis | ps).                           |
+|     |        | to the right half's copies did not   | of run 32 and 200 to 650 um.    |                                |
+|     |        | follow from the floorplan.           |                                 |                                |
++-----+--------+--------------------------------------+---------------------------------+--------------------------------+
+| R43 | low    | The last read pointer copy drives    | Section 7.4 gives the order:    | Placement timing of top run 32 |
+|     |        | the 40 address outputs as well, and  | bytes with their mask bit, then | (+0.6 ps worst, release        |
+|     |        | the plan gave no order of the        | the address. The last copy      | outputs met).                  |
+|     |        | release pins.                        | drives 112 outputs along 54 um. |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+

@@ -247,7 +247,7 @@ cycle in which the write handshakes at the pins.
 |       |            | registered ``in_ready``. Slice hash, stream enable and the     |
 |       |            | hold check of rule 7.                                          |
 +-------+------------+----------------------------------------------------------------+
-|     2 | top        | IN1, the steer register, in three copies by slice group        |
+|     2 | top        | IN1, the steer register, in six copies by slice group          |
 |       |            | (section 4.5). The count of the write's stream and slice rises |
 |       |            | at this load.                                                  |
 +-------+------------+----------------------------------------------------------------+
@@ -301,8 +301,8 @@ The pipeline has exactly the stalls and bypasses below.
 | stall  | IN0         | ``in_ready`` falls when the second skid entry fills. A       |
 |        |             | strongly ordered write waits here under rule 7.              |
 +--------+-------------+--------------------------------------------------------------+
-| stall  | IN1         | The write waits for the ``wr_ready`` of its slice, in every  |
-|        |             | copy (section 4.5).                                          |
+| stall  | IN1         | The write waits for the ``wr_ready`` of its slice, in its    |
+|        |             | own copy, while the other copies reload IN0 (section 4.5).   |
 +--------+-------------+--------------------------------------------------------------+
 | stall  | slice input | ``wr_ready`` is registered and falls when the free entries   |
 |        |             | are at or below the writes that can still arrive (three).    |
@@ -314,7 +314,7 @@ The pipeline has exactly the stalls and bypasses below.
 |        |             | room for the line (section 4.4). The buffer holds two lines. |
 |        |             | Its read pointer and count take the raw ``rel_valid`` and    |
 |        |             | ``rel_ready`` handshake, and ``rel_data`` comes from a 2:1   |
-|        |             | mux selected by the pointer flop.                            |
+|        |             | mux selected by the pointer's copies.                        |
 +--------+-------------+--------------------------------------------------------------+
 | bypass | S2          | When the write ahead wrote mask copy A of the same entry at  |
 |        |             | the edge that this write's read used, its merged mask        |
@@ -361,49 +361,83 @@ pointer and the count. It has 1,176 - 640 - 35 = 501 ps inside the block
 before derate, for a path from the upper edge to the gather channel about
 100 um below it.
 
+The read pointer selects the line at the 616 release outputs, which lie
+along about 300 um of the upper edge, and each output has the same 501 ps
+from the clock. Held in one flop, the pointer needed a tree of ten buffers
+to reach them, and the outputs missed by 56.4 ps after placement in top run
+31. It is therefore held in eight copies, each of which selects eight bytes
+of data and mask (the last one the address as well) and stands beside its
+own pins (section 7.4).
+
 4.5 Copies of IN1
 -----------------
 
-IN1 is built as three copies, each beside the bus edges that it drives. Each
-copy holds the whole write, 623 bits (the 622 bits of the inbound write and
-the merge enable taken at arrival), and the valid bits of its own slices,
-and drives only those slices.
+IN1 is built as six copies, one for each slice group whose bus-edge pins lie
+at the same x, each beside or between the pins that it drives. Each copy
+holds the whole write, 623 bits (the 622 bits of the inbound write and the
+merge enable taken at arrival), and the valid bits of its own slices, and
+drives only those slices. Slices 4 and 6 are mirrored about x, so a column
+of the right half has its pins at slice 2's x, and a copy's outputs need no
+wire along a channel or the hub.
 
 =====  ===========  ====================================  ======
 Copy   Slices       Place                                 Flops
 =====  ===========  ====================================  ======
-A      0, 1         the hub, along the bus edges          632
-B      2, 3, 4, 5   the gather channel                    627
-C      6, 7         the lower channel                     625
+A0     0            the hub, along slice 0's bus edge     624
+A1     1            the hub, along slice 1's bus edge     624
+B0     2, 4         the gather channel, left column       625
+B1     3, 5         the gather channel, right column      625
+C0     6            the lower channel, left column        624
+C1     7            the lower channel, right column       624
 =====  ===========  ====================================  ======
 
-Copy A is the hub's steer register as before. It keeps the one-hot target of
-all eight slices and the flag of a write whose count has not yet risen, and
-the counts, the ordering hold and the close requests read it as before (rule
-7, section 3.2). Its data loads under the load enable, which is computed in
-the hub from IN0's valid, the ordering hold and the ``wr_ready`` of the
-slice that IN1's write targets.
+Beside the copies, the hub keeps the one-hot target of all eight slices,
+the stream of the write in IN1 and the flag of a write whose count has not
+yet risen (14 flops). The counts, the ordering hold and the close requests
+read only these (rule 7, section 3.2). A target bit follows the rule of a
+copy's valid bit below: it takes the hash target on a load, holds while its
+slice's ``wr_ready`` is 0 and clears otherwise, so IN1 is empty when all
+eight bits are 0. The load enable is IN0's valid, no ordering hold, and no
+target bit set on a slice whose ``wr_ready`` is 0. The stream loads under
+the load enable.
 
-Copies B and C keep only the data and the valid bits of their slices. A
-valid bit takes the target on a load, stays set while its slice's
-``wr_ready`` is 0 and clears otherwise. It has no clock gate and is cleared
-by the synchronous reset. The data of a copy is gated by an enable of its
-own, which is 1 whenever none of its valid bits waits on a ``wr_ready`` of
-0. Such a copy reloads IN0's write in every cycle in which it holds no
-stalled write, and its valid bits decide whether a slice takes it, so its
-gate needs nothing from across the die. IN0 stays in the hub and feeds the
-three copies over one set of 623 wires that crosses the line between the
-halves once and then branches to copies B and C. The three copies are kept
-apart in synthesis, which would otherwise merge equal registers, so that
-they keep their register names.
+A copy's valid bit takes the target on a load, stays set while its slice's
+``wr_ready`` is 0 and clears otherwise, so it equals the hub's target bit of
+its slice. It has no clock gate and is cleared by the synchronous reset.
+The data of a copy is gated by an enable of its own, which is 1 whenever
+none of its valid bits waits on a ``wr_ready`` of 0. Such a copy reloads
+IN0's write in every cycle in which it holds no stalled write, and its valid
+bits decide whether a slice takes it, so its gate needs nothing from across
+the die. IN0 stays in the hub and feeds the six copies over one set of 623
+wires, which crosses the line between the halves once and then branches to
+the right half's four copies. Synthesis would merge equal registers, such as
+a copy's valid bit and the hub's target bit of its slice. Every flop of the
+copies, the hub's target and the read pointer's copies is therefore marked
+keep, and the placement stage stops unless each copy has its flop count of
+the table above (8 for the target and 8 for the read pointer).
 
 The copies change no cycle. A write is in IN1 in cycle 2 in every copy, and
-the slices see the same ``wr_`` values and ``wr_valid`` as before, so the
-latency of section 12.3 stays at 9 cycles. The path from IN0 to a copy
-crosses the die and has the budget given in section 12.1. A copy's outputs
-are a row from its slices' pins and need hold delay at FF (section 12.1).
-The copies add 1,252 flops and an estimated 2,500 hold cells, against the
-11,214 repair buffers that the single broadcast took in top run 25.
+each slice sees the same ``wr_valid`` as with one steer register, and the
+same ``wr_`` values at every edge where its ``wr_valid`` is 1, so the latency
+of section 12.3 stays at 9 cycles. While its ``wr_valid`` is 0, a slice's
+``wr_`` bus can carry IN0's next write, which the slice ignores. The path from
+IN0 to a copy crosses the die and has the budget given in section 12.1. A
+copy's outputs are a row from its slices' pins and need hold delay at FF
+(section 12.1). The copies add 3,128 flops to the 632 of one steer
+register. The clock-tree stage of top run 32 repaired hold at FF with 2,937
+buffers in the whole top, against the 11,214 repair buffers that the single
+broadcast took in top run 25.
+
+Up to top run 31, IN1 had three copies: A for slices 0 and 1 in the hub, B
+for slices 2 to 5 and C for slices 6 and 7. Each stood at the mean of its
+pins, between the columns, and each of its outputs ran about 84 um along the
+hub or its channel to each column. With the slice's 15% of each layer kept
+back, top run 31's global route overflowed by 9,967 in the gather channel's
+left half, where the guides of the feed and of copy B's outputs were the
+largest users, and the hub held a fifth of the detailed router's violations
+along the bus edges of slices 0 and 1 (runs/top_run31.rst). Copies by
+column take those outputs out of the length of the hub and of both
+channels.
 
 5 Memories
 ==========
@@ -469,16 +503,16 @@ The top's flops are estimated below.
 Item                                                   Flops
 ====================================================  ======
 IN0 skid buffer, two writes                            1,250
-IN1, three copies (section 4.5)                        1,884
+IN1, six copies and the hub's target (section 4.5)     3,760
 Counts, 256 counters of 7 bits                         1,792
 Release buffer, two lines of 616 bits                  1,232
 Arbiter, grants, registers, crossings, synchronizers     300
-Total                                                  6,458
+Total                                                  8,334
 ====================================================  ======
 
 With the 8-to-1 gather and the register logic, the first estimate was
 16,000 cells, against the 18,000 of the requirements. Synthesis of the RTL
-with the copies of IN1 measured 6,825 flops and 29,197 cells of the top's
+with three copies of IN1 measured 6,825 flops and 29,197 cells of the top's
 own, itemized by unit below (top run 30).
 
 =============================================  ======  ======
@@ -494,8 +528,10 @@ Reset synchronizers                            88          10
 Total                                          29,197   6,825
 =============================================  ======  ======
 
-The planned count of the top's own cells is therefore about 29,000 at
-synthesis. Placement removes the synthesis buffers and adds repair buffers,
+With six copies of IN1 and eight of the read pointer, the synthesis of top
+run 32 measured 8,708 flops and 32,958 cells of the top's own, 1,883 flops
+and 3,761 cells more than the three copies of run 30. The planned count of
+the top's own cells is therefore about 33,000 at synthesis. Placement removes the synthesis buffers and adds repair buffers,
 which in top run 30 brought the count to 39,681 with 11,591 repair buffers,
 and the clock tree and its repair to 44,032. The repair buffers serve the
 long wires of the release port, the counts and the feed of the copies of IN1
@@ -555,24 +591,31 @@ The top's own logic lies in the regions below.
 ===============  ==========  ==========  ==========================================
 Region           x (um)      y (um)      Contents
 ===============  ==========  ==========  ==========================================
-Hub              0 to 340    168 to 216  IN0, IN1 copy A, the counts, the
+Hub              0 to 340    168 to 216  IN0, IN1 copies A0 and A1, the counts, the
                                          gather of slices 0 and 1
-Gather channel   340 to 665  206 to 216  IN1 copy B, arbiter, grant flops, the
-                                         gathers of slices 2, 4, 6 and of
-                                         slices 3, 5, 7
-Lower channel    340 to 665  100 to 110  IN1 copy C
+Gather channel   340 to 665  206 to 216  IN1 copies B0 and B1, arbiter, grant
+                                         flops, the gathers of slices 2, 4, 6
+                                         and of slices 3, 5, 7
+Lower channel    340 to 665  100 to 110  IN1 copies C0 and C1
 Release strip    340 to 665  312 to 337  release buffer, the join of the gathers
+Upper strip      0 to 330    312 to 337  a buffer of each output of the gather
+                                         of slices 0 and 1
+Crossing strip   330 to 340  216 to 312  a buffer of each feed bit
+Column channel   498 to 508  216 to 312  a buffer of each feed bit for the right
+                                         column
 ===============  ==========  ==========  ==========================================
 
 Cells stand one row (0.54 um) from a slice, which leaves the gather channel
 8.6 um of rows. The 3.0 um strip between the notch and slices 4 and 6 has
 no rows and is left to wires.
 
-The feed from IN0 to copies B and C of IN1 leaves the hub, crosses the line
-between the halves once and branches to the two channels. Copy A stands
-along the bus edges of slices 0 and 1, copy B in the gather channel and copy
-C in the lower channel, each bit between the pins that it drives. All four bus edges of slices 2 to 5 face the gather
-channel. Slices 6 and 7 reach it over slices 4 and 5 on M7, and slices 0 and 1
+The feed from IN0 to the right half's copies of IN1 leaves the hub, crosses
+the line between the halves once over slice 2 and comes down to both
+channels on M7 at each column. Copies A0 and A1 stand along the bus edges
+of slices 0 and 1, copies B0 and B1 in the gather channel and copies C0 and
+C1 in the lower channel, each bit beside or between the pins that it
+drives. All four bus edges
+of slices 2 to 5 face the gather channel. Slices 6 and 7 reach it over slices 4 and 5 on M7, and slices 0 and 1
 along the hub. The AHB-Lite registers and the fabric side of the crossings are
 placed near the right short edge.
 
@@ -582,6 +625,10 @@ The 8-to-1 gather is built as one AND-OR gather for each slice column
 slices of one column only, and one wire per bit leaves each column. The joins
 stand beside the slot flops that they load, in the release strip, so that no
 gather output runs along the gather channel beside the inbound broadcast.
+Each output of the gather of slices 0 and 1 rises over its slice on M7 to a
+buffer in the upper strip above slices 0 and 1, and runs along the upper
+strip to its join. The slot flops and the output multiplexers of the
+release buffer stand in the release strip, below their pins.
 
 7.4 Pins
 --------
@@ -606,72 +653,89 @@ The pins are placed on the edges below.
 | ``scan_``, ``test_mode``                     | the lower edge of the right half     |
 +----------------------------------------------+--------------------------------------+
 
+The release pins run from left to right at 0.48 um: ``rel_valid`` and
+``rel_ready``, then each byte's eight data bits followed by its mask bit,
+and then the 40 address bits. Each copy of the read pointer (section 4.4)
+therefore drives 72 outputs along 35 um, and the last one 112 along 54 um.
+
 7.5 Wiring budget
 -----------------
 
-The top's buses meet the slices at four cuts. A slice leaves only M6 for
-horizontal wires and M7 for vertical ones over it, and the channels and
-strips have every layer. The tracks of a cut are its length over a slice on
-M6, and its length in a channel on M2 (39 nm, the router's pitch), M4 (48
-nm) and M6 (64 nm). These are the capacities that the global router gives
-since it builds its grid on the route view of the slice (section 7.7): top
-run 30 read 4.62 million M6 resources against 4.64 million on M7 at the
-same pitch.
+The top's buses meet the slices at two vertical cuts, x = 340 um where the
+right half begins and x = 502 um between its columns, each in bands. A
+slice leaves only M6 for horizontal wires and M7 for vertical ones over it,
+and the channels and strips have every layer. The tracks of a band are its
+height over a slice on M6, and its height in a channel or strip on M2 (39
+nm, the router's pitch), M4 (48 nm) and M6 (64 nm). These are the
+capacities that the global router gives since it builds its grid on the
+route view of the slice (section 7.7): top run 30 read 4.62 million M6
+resources against 4.64 million on M7 at the same pitch.
 
-The wires planned across each cut are given below.
+The wires planned across each band are given below.
 
-==========================  ===========================================  =====
-Cut                         Buses                                        Wires
-==========================  ===========================================  =====
-x = 340 um, y = 168 to 337  gather output of slices 0 and 1 (621), feed  1,400
-                            of copies B and C (623), close requests,
-                            merge reports, grants, wr_ready,
-                            configuration and resets (about 150)
-Gather channel, x = 502 um  outputs of copy B (627), feed of copy B        950
-                            east of the cut (about 312), arbiter
-                            controls (about 12)
-Lower channel, x = 502 um   outputs of copy C (625), feed of copy C        940
-                            east of the cut (about 312)
-Release strip, x = 502 um   gather output of slices 0 and 1 east of the    350
-                            cut (about 310), release controls
-==========================  ===========================================  =====
+===========================  ========================================  =====
+Band                         Buses                                     Wires
+===========================  ========================================  =====
+x = 340 um, hub and gather   close requests, merge reports, grants,      150
+channel, y = 168 to 216      ``wr_ready``, configuration and resets
+x = 340 um, over slice 2,    feed of copies B0 to C1                     623
+y = 216 to 312
+x = 340 um, upper strip,     gather output of slices 0 and 1             621
+y = 312 to 337
+x = 502 um, over slices 2    feed of copies B1 and C1                    623
+and 3, y = 216 to 312
+x = 502 um, release strip,   gather output of slices 0 and 1 east of     350
+y = 312 to 337               the cut (about 310), release controls
+x = 502 um, gather channel   arbiter controls                             12
+x = 502 um, lower channel    none                                          0
+===========================  ========================================  =====
 
-The tracks of each cut by layer, and the share of them that the planned
-wires would take if every wire used that layer alone, are given below. A
-cut is planned within 80% of the tracks of one layer at most, so each bus
-is given the layer in parentheses.
+The tracks of each band by layer, and the share of them that the planned
+wires take, are given below. A band is planned within 80% of its tracks.
+Over a slice only M6 counts, and in a strip the share is of M2, M4 and M6
+together, since few cells stand in the upper strip.
 
-==========================  ==========  =====  =====  =====  ============================
-Cut                         Band (um)   M2     M4     M6     Planned share
-==========================  ==========  =====  =====  =====  ============================
-x = 340 um                  168.5         886    720  2,632  53% (M6, feed and gather)
-Gather channel, x = 502 um  201.9         249    202  3,155  30% (M6 over slices 2 and 4)
-Lower channel, x = 502 um   201.9         249    202  3,155  30% (M6 over slices 6 and 4)
-Release strip, x = 502 um   24.8 (+96)    636    517  1,889  19% (M6)
-==========================  ==========  =====  =====  =====  ============================
+===========================  =========  =====  =====  =====  =====
+Band                         Height     M2     M4     M6     Share
+===========================  =========  =====  =====  =====  =====
+x = 340 um, hub                   47.5  1,218    990    742     5%
+x = 340 um, over slice 2          96.1     --     --  1,502    41%
+x = 340 um, upper strip           24.8    636    517    388    40%
+x = 502 um, over slices           96.1     --     --  1,502    41%
+x = 502 um, release strip         24.8    636    517    388    23%
+x = 502 um, gather channel         9.7    249    202    152     2%
+x = 502 um, lower channel          9.7    249    202    152     0%
+===========================  =========  =====  =====  =====  =====
 
-The gather channel and the lower channel cannot carry the outputs of their
-copies of IN1 in their own rows, which hold 454 tracks on M2 and M4 against
-about 950 wires. Those wires run on M6 over the neighbouring slices and come
-down to the bus edges on M7. The first global route with the copies (top run
-30) ended with 164 overflowed tracks, 104 of them in the gather channel on
-the outputs of copy B and the column gathers, where the wires still come down
-through the channel's own rows.
+The feed runs on M6 over slices 2 and 3 and comes down on M7 at each
+column, where the copies of both channels stand above each other. Each bit
+is buffered in the crossing strip, between slices 1 and 2, and again in the
+column channel, between slices 2 and 3, for the right column, at the same
+height, because no row lies under its route over the slices. The right
+column's branch would otherwise reach about 330 um of M6 and 300 um of M7
+from one buffer. Over a slice column M7 has 2,436 tracks (155.9 um at 64
+nm), 2,071 of them with 15% kept back. Each column carries 623 feed wires
+down over its upper and middle slices, 621 gather outputs up over its upper
+slice to the release strip, and 621 outputs of its lower slice up over its
+middle slice to the gather channel, so either slice of the column carries
+1,244 vertical wires, 60% of its M7 tracks. Over slices 0 and 1 M7 carries
+the 621 risers of the left gather, 13% of their 4,872 tracks.
 
-Up to top run 31 the top's global route gave the router every track (no
-layer adjustment), where the slice's keeps 15% of each layer back, and the
-top's detailed route stalled at about 72,000 to 74,000 violations from its
-second round (runs 30 and 31). Routed globally with the slice's 15% on top run 31's clock tree,
-the top overflows by 9,967 (M7 4,158, M5 1,902, M6 1,725), all of it within
-y = 190 to 230 um and nearly all within x = 380 to 510 um: the gather
-channel's left half with the edges of slices 2 and 4 next to it, where copy
-B's outputs, the column gathers' inputs and the crossing into the column
-channel meet (runs/top_run31.rst). The budget above holds for the cuts, but
-not for this area, whose wires turn down to the bus edges. On the guides
-of that adjusted route the detailed route read 56,040 and 32,609 violations
-after two rounds, so the top's global route keeps 15% of each layer back as
-the slice's does. The plan must still take wires out of that area before
-the top can route.
+Up to top run 31 the right half had one copy of IN1 in each channel,
+between the columns, whose 1,252 outputs ran along the channels in both
+directions. Those wires did not fit the channels' own rows (454 tracks on
+M2 and M4) and came down to the bus edges over the neighbouring slices.
+The top's global route gave the router every track (no layer adjustment),
+where the slice's keeps 15% of each layer back, and the top's detailed
+route stalled at about 72,000 to 74,000 violations from its second round
+(runs 30 and 31). Routed globally with the slice's 15% on top run 31's
+clock tree, the top overflowed by 9,967 (M7 4,158, M5 1,902, M6 1,725),
+nearly all within x = 380 to 510 um and y = 190 to 230 um, the gather
+channel's left half with the edges of slices 2 and 4 (runs/top_run31.rst).
+The feed and copy B's outputs held the most guides there. On the guides of
+that route the detailed route read 56,040 and 32,609 violations after two
+rounds, so the top's global route keeps 15% of each layer back as the
+slice's does, and the copies are split by column (section 4.5).
 
 7.7 Route view of the slice
 ---------------------------
@@ -833,7 +897,7 @@ ends on the first stage of a synchronizer. ``scan_en`` selects shift and opens
 the clock gates, and ``test_mode`` holds the reset synchronizers released
 during test. Both clocks run at 100 MHz in shift.
 
-At the top ``scan_en`` reaches about 6,800 scan flops (5,563 before the copies
+At the top ``scan_en`` reaches about 8,700 scan flops (5,563 before the copies
 of IN1) and the clock gates of both
 domains. Its input delay cannot count from the core clock's mean arrival,
 which lies near 800 ps at SS once the top's tree is balanced against the
@@ -925,15 +989,15 @@ must keep at least 120 ps on every input path, the 100 ps of skew and the
 20 ps minimum input delay of the slice constraints.
 
 Two top paths of the copies of IN1 (section 4.5) cross the die within one
-cycle. IN0 to copies B and C runs 290 to 460 um from the hub to the channels
+cycle. IN0 to the right half's copies runs 200 to 650 um from the hub to the channels
 with the ``in_data`` and ``in_be`` pins in the slices' byte order, and has
 1,176 - 35 = 1,141 ps less clock-to-output, setup and the 5% derate, because
 the skew between two of the top's own registers is the tree's, not the
 hierarchy's. The ``wr_ready`` of a slice reaches the hub's load enable and,
-through it, the valid bits of copies B and C within its 841 ps top part. Each
-copy output needs the 120 ps of hold above, from about 40 to 60 ps of its own
-wire at FF, so each is padded once at the copy, ahead of the branch to its
-slices.
+through it, the valid bits of every copy within its 841 ps top part. Each
+copy output needs the 120 ps of hold above. A copy stands within about 10 um
+of its pins, so its outputs have almost no wire delay of their own, and each
+output is padded at the copy, ahead of the branch to its slices.
 
 In shift mode every slice port has 3.0 ns outside the slice, as the top ports
 have, which leaves either part far more than it needs. Flat timing of both

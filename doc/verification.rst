@@ -315,24 +315,30 @@ Run                        Drives                                      Checks   
                            leave; a fabric reset asserted during the   fewer than 24 lines leaving; the register
                            data phase of a register write              write completes at the first fabric edge
                                                                        and reads its reset value afterwards
-``test=steer``             one full line to slices 1, 3 and 6 of the   exact line counts; one line 9 cycles after  R26, R27,
-                           idle block, then 200 idle cycles; slices    acceptance after idle cycles; S after W1's  R28, R34
-                           0, 4 and 7 filled with partial lines with   line and W2 in a line of its own; the
-                           ``rel_ready`` 0 until they hold the         write behind W2 refused while W1 waits;
-                           inbound port, with relaxed writes for the   the write offered across each reset taken
-                           other two groups behind the stalled write,  in the first cycle of ``in_ready``; the
-                           then with a strongly ordered write of the   strongly ordered write after a reset with
-                           stalled stream behind it while the slice    a stalled slice leaves within 64 cycles
-                           drains one line in 12 cycles; W1, S and W2  and the one offered across a reset after
-                           (a relaxed 16-byte write of stream 5, a     exactly 9; after each stall and reset, a
-                           strongly ordered full line of stream 5 to   strongly ordered full line of every
-                           another group, a write to W1's line) for    stream used leaves 9 cycles after
-                           six pairs of groups, and with W1 stalled    acceptance, from each group
-                           in IN1 in slices 1, 3 and 6; core resets
-                           with slices 1, 5 and 6 stalled; a
-                           strongly ordered full line offered across
-                           a core reset after open lines of its
-                           stream in every group
+``test=steer``             one full line to slices 0, 1, 3, 4, 6 and   exact line counts; one line 9 cycles after  R26, R27,
+                           7 of the idle block, one for each copy of   acceptance after idle cycles; S after W1's  R28, R34,
+                           IN1, then 200 idle cycles; slices filled    line and W2 in a line of its own; the       R35, R40,
+                           with partial lines with ``rel_ready`` 0     write behind W2 refused while W1 waits;     R41
+                           until they hold the inbound port: 0, 4 and  the write offered across each reset taken
+                           7 with relaxed writes for two other copies  in the first cycle of ``in_ready``; the
+                           behind the stalled write in turn, 2 and 5   strongly ordered write after a reset with
+                           with writes for the other slice of their    a stalled slice leaves within 64 cycles
+                           copy and for the other copy of their        and the one offered across a reset after
+                           channel both behind it, 6 and 7, and 0 and  exactly 9; after each stall and reset, a
+                           1, each with writes for the other behind    strongly ordered full line of every stream
+                           it, and 0, 4, 5, 6 and 7 with a strongly    used leaves 9 cycles after acceptance,
+                           ordered write of the stalled stream behind  from each copy
+                           it while the slice drains one line in 12
+                           cycles; W1, S and W2 (a relaxed 16-byte
+                           write of stream 5, a strongly ordered full
+                           line of stream 5 to another copy, a write
+                           to W1's line) for eight pairs of copies,
+                           and with W1 stalled in IN1 in slices 1, 3
+                           and 6; core resets with slices 0, 1, 2, 3,
+                           5, 6 and 7 stalled; a strongly ordered
+                           full line offered across a core reset
+                           after open lines of its stream in every
+                           copy
 ``test=model_cases``       the eight counterexamples of the Murphi     as each case states, and sections 2 and 3   R1, R4,
                            models, each also a run of its own under                                                R12
                            the name that the model write-up gives
@@ -347,17 +353,19 @@ Run                        Drives                                      Checks   
 
 Every reset in a run is asserted mid-cycle, 30% of a core period after an
 edge for the core reset and 45% of a fabric period after an edge for the
-fabric reset. All runs together took 8.2 s of simulation on the RTL with
+fabric reset. All runs together took 8.1 s of simulation on the RTL with
 Verilator in the last ``signoff`` run, which shared the machine with other
-jobs, of the 40 s allowed. The longest was the ``slices`` run, at 2.3 s for
-63 us of simulated time, and the workload run took 1.5 s.
+jobs, of the 40 s allowed. The longest was the ``slices`` run, at 2.5 s for
+63 us of simulated time. The workload run took 1.5 s, and the ``steer`` run
+1.1 s for 31 us.
 
 5 Results
 =========
 
 The figures below were measured on the RTL by ``signoff run`` with the
-``bench`` check, where all twelve runs pass. The RTL is the one whose reset
-synchronizers end in a register without an asynchronous clear.
+``bench`` check, where all twelve runs pass, on the RTL of commit 207270b
+and again on the RTL with six copies of IN1. ``flagged_writes_per_kcycle``
+read 676.2 on the RTL of commit a32b88c.
 
 =================================  ======  ======
 Figure                             Goal    Value
@@ -365,7 +373,7 @@ Figure                             Goal    Value
 ``relaxed_writes_per_kcycle``      950     1000.0
 ``full_line_latency_cycles``       10      9
 ``full_lines_per_kcycle``          1,000   1000.0
-``flagged_writes_per_kcycle``      none    676.2
+``flagged_writes_per_kcycle``      none    673.2
 ``strong_writes_per_kcycle``       none    111.9
 =================================  ======  ======
 
@@ -564,6 +572,84 @@ with no pending write, and the line count of the case was one too high. The
 fourth fault repeated a single write to slice 3 or 6 until the model saw a
 line with nothing pending. Cases whose stalled slice is 0 or 1 cannot see
 the first and third faults, which are in copies B and C only.
+
+With one copy of IN1 for each slice column (Specification, section 4.5),
+the run follows six copies: A0 for slice 0, A1 for slice 1, B0 for slices 2
+and 4, B1 for slices 3 and 5, C0 for slice 6 and C1 for slice 7. It gained
+17 cases, 41 in all. A single line goes to each copy. Slice 2 stalls with
+writes for slices 4 and 5 behind it, and slice 5 with writes for slices 3
+and 2, so that IN0 holds a write for the other slice of the stalled copy and
+one for the other copy of the channel when the stall ends. Slices 6 and 7
+each stall with a write for the other behind them, and so do slices 0 and 1.
+Slices 5 and 6 stall with a strongly ordered write for the neighbouring copy
+behind them, W1 and S go from slice 4 to slice 5 and from slice 7 to slice
+6, and core resets are asserted with slices 0, 2, 3 and 7 stalled. The
+streams of each stall follow the copy of its slice, and the strongly ordered
+lines that check the counts after each case go to a slice of every copy. A
+monitor built apart from the project showed on the RTL with six copies that
+every new stall ends with IN0 holding the intended writes, or with the
+strongly ordered write held and nothing loaded, and that each new reset is
+asserted while IN1 waits for the intended slice.
+
+All 41 cases pass on the RTL with six copies, one at a time and in the whole
+run, and the twelve runs pass on it and on the RTL of commit 207270b, which
+has three copies. The run took 31 us of simulated time and 1.1 s, against
+22 us and 0.8 s with 24 cases. Five copies of that RTL, built apart from the
+project, each carried one fault in one copy of IN1. The faults and the cases
+that failed, each run alone, are listed below.
+
+==================================  ====================================  ===========================
+Fault                               Cases that fail                       Other runs that fail
+==================================  ====================================  ===========================
+Valid bit of slice 5 in copy B1     slice 5 stalled with writes for       ``slices``, ``model_cases``
+clears while slice 5's              slices 3 and 2 behind, and with a
+``wr_ready`` is 0                   strongly ordered write for slice 4
+                                    behind
+Data gate of copy C1 ignores its    slice 7 stalled with writes for       ``slices``
+stall                               slices 2 and 1 behind, with a write
+                                    for slice 6 behind, and with a
+                                    strongly ordered write behind
+Valid bits of copy B0 take the      35 of 41, all but the single lines    all eleven
+targets of slices 3 and 5           to slices 0, 1, 6 and 7 and the
+                                    strongly ordered line to slice 6
+                                    after a reset
+Valid bit of copy C1 kept over the  reset with slice 7 stalled            ``resets``
+core reset
+Data gate of copy B0 ignores the    slice 2 stalled with writes for       ``slices``
+stall of slice 2                    slices 4 and 5 behind
+==================================  ====================================  ===========================
+
+With the first fault the write stalled for slice 5 was lost. Slice 5 never
+took it, the hub's target cleared when slice 5's ``wr_ready`` rose, and the
+block did not drain, with 75 of 79 lines released in the case with writes
+behind. With the gate of C1 open, C1 reloaded the write waiting in IN0 while
+slice 7 stalled, so slice 7 took that write in place of its own, and lines
+left with no pending write at their address. Where the write behind was
+strongly ordered, it also left before the stalled write of its stream. The
+reset fault delivered the write stalled before the reset to slice 7 after
+it, and the case released 20 lines where 19 were expected. With the fault in
+the gate of B0, slice 2 took the write for slice 4 that waited behind its
+own. The stall of slice 6 with a write for slice 7 behind it passes with the
+fault in C1, because C1 holds no stalled write there.
+
+No case of the run before the split fails with the first, fourth or fifth
+fault. Of the other runs, the ``slices`` run, which fills each slice until
+it holds the inbound port, caught three faults ("line 32 of slice 5 left
+while older line 31 was open" for the first), and the ``resets`` run caught
+the reset fault. The checks were then run by ``signoff`` with the new cases, with
+``--only lock,design,bench``, on the RTL with six copies. The results are
+listed below.
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Bench, twelve runs          all pass, 8.1 s of simulation
+``steer`` run               pass, 1.1 s, 1,912 writes, 1,620 lines, 10 core
+                            resets, longest inbound stall 68 cycles
+==========================  ====================================================
+
+Coverage, mutants and the ``gatesim`` check have not been run with the new
+cases.
 
 Two more mutant draws left survivors. The draw with ``--seed 2`` on the RTL
 of commit a32b88c, run with the bench before its ``steer`` run, caught 24 of
@@ -773,9 +859,9 @@ The testbench leaves the items below unchecked.
 - Every fill of the ``steer`` run fails unless the slice holds the inbound
   port, but which write waits in IN1 and which in IN0 when the stall ends is
   shown at the ports only for W1, because the write behind W2 must then be
-  refused. The other cases were confirmed once by the monitor of section 5,
-  so a change in the number of writes that a slice takes can move them
-  without a failure.
+  refused. The other cases were confirmed by the monitor of section 5, once
+  with three copies of IN1 and once with six, so a change in the number of
+  writes that a slice takes can move them without a failure.
 - The ``gatesim`` check has run only on the slice's synthesized netlist,
   which has no scan chains. It has not run on the slice's final netlist,
   which has not been built yet, nor on the top's netlists.

@@ -59,7 +59,7 @@ module wcb_top_inbound
   logic                  in_ready_q;
 
   // IN1
-  write_t                in1;
+  logic [STREAM_BITS-1:0] in1_stream;
   logic [SLICES-1:0]     in1_target;
   logic                  in1_uncounted;
 
@@ -169,7 +169,7 @@ module wcb_top_inbound
   logic [SLICES-1:0] stream_pending;
 
   always_comb begin
-    stream_pending = {SLICES{in1_uncounted & (in1.stream == head.stream)}} & in1_target;
+    stream_pending = {SLICES{in1_uncounted & (in1_stream == head.stream)}} & in1_target;
     for (int s = 0; s < STREAMS; s++) begin
       stream_pending = stream_pending | ({SLICES{head_streams[s]}} & pending_nonzero[s]);
     end
@@ -191,10 +191,10 @@ module wcb_top_inbound
   end
 
   // ---------------------------------------------------------------------------
-  // IN1 copy A, in the hub
+  // IN1 target and stream, in the hub
   // ---------------------------------------------------------------------------
-  // The counts, the hold and the close requests read only this copy, which
-  // keeps the target of all eight slices.
+  // The counts, the hold and the close requests read only these, which keep
+  // the target of all eight slices. The copies below carry the write itself.
   assign in1_busy = |(in1_target & ~wr_ready);
   assign load     = head_valid & ~hold & ~in1_busy;
 
@@ -222,7 +222,7 @@ module wcb_top_inbound
   );
 
   always_ff @(posedge in1_clk) begin
-    in1 <= head;
+    in1_stream <= head.stream;
   end
 
   // ---------------------------------------------------------------------------
@@ -232,77 +232,221 @@ module wcb_top_inbound
   // wr_ready off the counter logic. The hold above covers that cycle, so the
   // next write is checked as if the count had risen at the load.
   assign count_increment = in1_uncounted;
-  assign count_streams   = STREAMS'(1) << in1.stream;
+  assign count_streams   = STREAMS'(1) << in1_stream;
   assign count_slices    = in1_target;
 
   // ---------------------------------------------------------------------------
-  // Slices 0 and 1 from copy A
+  // IN1 copies A0 and A1, in the hub
   // ---------------------------------------------------------------------------
-  for (genvar k = 0; k < 2; k++) begin : gen_copy_a
-    assign wr_valid[k]    = in1_target[k];
-    assign wr_data[k]     = in1.data;
-    assign wr_be[k]       = in1.be;
-    assign wr_addr[k]     = in1.addr;
-    assign wr_stream[k]   = in1.stream;
-    assign wr_relaxed[k]  = in1.relaxed;
-    assign wr_merge_en[k] = in1.merge_en;
-  end
+  // One copy for each of slices 0 and 1, along its bus edge, so that no
+  // output runs along the hub from one slice to the other.
 
-  // ---------------------------------------------------------------------------
-  // IN1 copies B and C, in the channels
-  // ---------------------------------------------------------------------------
-  // A copy reloads IN0's write in every cycle in which it holds no stalled
-  // write, and its valid bits decide what a slice takes. Each valid bit equals
-  // the matching bit of in1_target.
-
-  // Slices 2 to 5, in the gather channel
+  // Copy A0: slice 0
   wcb_top_steer #(
-    .TARGETS (4)
-  ) u_in1_b (
+    .TARGETS (1)
+  ) u_in1_a0 (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .load          (load),
-    .head_target   (head_target[5:2]),
+    .head_target   (head_target[0]),
     .head_data     (head.data),
     .head_be       (head.be),
     .head_addr     (head.addr),
     .head_stream   (head.stream),
     .head_relaxed  (head.relaxed),
     .head_merge_en (head.merge_en),
-    .wr_valid      (wr_valid[5:2]),
-    .wr_ready      (wr_ready[5:2]),
-    .wr_data       (wr_data[5:2]),
-    .wr_be         (wr_be[5:2]),
-    .wr_addr       (wr_addr[5:2]),
-    .wr_stream     (wr_stream[5:2]),
-    .wr_relaxed    (wr_relaxed[5:2]),
-    .wr_merge_en   (wr_merge_en[5:2])
+    .wr_valid      (wr_valid[0]),
+    .wr_ready      (wr_ready[0]),
+    .wr_data       (wr_data[0]),
+    .wr_be         (wr_be[0]),
+    .wr_addr       (wr_addr[0]),
+    .wr_stream     (wr_stream[0]),
+    .wr_relaxed    (wr_relaxed[0]),
+    .wr_merge_en   (wr_merge_en[0])
   );
 
-  // Slices 6 and 7, in the lower channel
+  // Copy A1: slice 1
   wcb_top_steer #(
-    .TARGETS (2)
-  ) u_in1_c (
+    .TARGETS (1)
+  ) u_in1_a1 (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .load          (load),
-    .head_target   (head_target[7:6]),
+    .head_target   (head_target[1]),
     .head_data     (head.data),
     .head_be       (head.be),
     .head_addr     (head.addr),
     .head_stream   (head.stream),
     .head_relaxed  (head.relaxed),
     .head_merge_en (head.merge_en),
-    .wr_valid      (wr_valid[7:6]),
-    .wr_ready      (wr_ready[7:6]),
-    .wr_data       (wr_data[7:6]),
-    .wr_be         (wr_be[7:6]),
-    .wr_addr       (wr_addr[7:6]),
-    .wr_stream     (wr_stream[7:6]),
-    .wr_relaxed    (wr_relaxed[7:6]),
-    .wr_merge_en   (wr_merge_en[7:6])
+    .wr_valid      (wr_valid[1]),
+    .wr_ready      (wr_ready[1]),
+    .wr_data       (wr_data[1]),
+    .wr_be         (wr_be[1]),
+    .wr_addr       (wr_addr[1]),
+    .wr_stream     (wr_stream[1]),
+    .wr_relaxed    (wr_relaxed[1]),
+    .wr_merge_en   (wr_merge_en[1])
+  );
+
+  // ---------------------------------------------------------------------------
+  // IN1 copies B and C, in the channels, one of each for each slice column
+  // ---------------------------------------------------------------------------
+  // Like copies A0 and A1, a copy reloads IN0's write in every cycle in which
+  // it holds no stalled write, and its valid bits decide what a slice takes.
+  // Each valid bit equals the matching bit of in1_target. Column 0 of the right half holds slices
+  // 2, 4 and 6, and column 1 slices 3, 5 and 7. A copy that serves one column
+  // stands between the pins that it drives, which lie at the same x, so its
+  // outputs need no wire along a channel.
+
+  // Copy B0: slices 2 and 4, in the gather channel
+  logic [1:0]                          b0_valid;
+  logic [1:0][DATA_BITS-1:0]           b0_data;
+  logic [1:0][LINE_BYTES-1:0]          b0_be;
+  logic [1:0][ADDR_BITS-1:0]           b0_addr;
+  logic [1:0][STREAM_BITS-1:0]         b0_stream;
+  logic [1:0]                          b0_relaxed;
+  logic [1:0]                          b0_merge_en;
+
+  wcb_top_steer #(
+    .TARGETS (2)
+  ) u_in1_b0 (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .load          (load),
+    .head_target   ({head_target[4], head_target[2]}),
+    .head_data     (head.data),
+    .head_be       (head.be),
+    .head_addr     (head.addr),
+    .head_stream   (head.stream),
+    .head_relaxed  (head.relaxed),
+    .head_merge_en (head.merge_en),
+    .wr_valid      (b0_valid),
+    .wr_ready      ({wr_ready[4], wr_ready[2]}),
+    .wr_data       (b0_data),
+    .wr_be         (b0_be),
+    .wr_addr       (b0_addr),
+    .wr_stream     (b0_stream),
+    .wr_relaxed    (b0_relaxed),
+    .wr_merge_en   (b0_merge_en)
+  );
+
+  assign wr_valid[2]        = b0_valid[0];
+  assign wr_data[2]         = b0_data[0];
+  assign wr_be[2]           = b0_be[0];
+  assign wr_addr[2]         = b0_addr[0];
+  assign wr_stream[2]       = b0_stream[0];
+  assign wr_relaxed[2]      = b0_relaxed[0];
+  assign wr_merge_en[2]     = b0_merge_en[0];
+
+  assign wr_valid[4]        = b0_valid[1];
+  assign wr_data[4]         = b0_data[1];
+  assign wr_be[4]           = b0_be[1];
+  assign wr_addr[4]         = b0_addr[1];
+  assign wr_stream[4]       = b0_stream[1];
+  assign wr_relaxed[4]      = b0_relaxed[1];
+  assign wr_merge_en[4]     = b0_merge_en[1];
+
+  // Copy B1: slices 3 and 5, in the gather channel
+  logic [1:0]                          b1_valid;
+  logic [1:0][DATA_BITS-1:0]           b1_data;
+  logic [1:0][LINE_BYTES-1:0]          b1_be;
+  logic [1:0][ADDR_BITS-1:0]           b1_addr;
+  logic [1:0][STREAM_BITS-1:0]         b1_stream;
+  logic [1:0]                          b1_relaxed;
+  logic [1:0]                          b1_merge_en;
+
+  wcb_top_steer #(
+    .TARGETS (2)
+  ) u_in1_b1 (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .load          (load),
+    .head_target   ({head_target[5], head_target[3]}),
+    .head_data     (head.data),
+    .head_be       (head.be),
+    .head_addr     (head.addr),
+    .head_stream   (head.stream),
+    .head_relaxed  (head.relaxed),
+    .head_merge_en (head.merge_en),
+    .wr_valid      (b1_valid),
+    .wr_ready      ({wr_ready[5], wr_ready[3]}),
+    .wr_data       (b1_data),
+    .wr_be         (b1_be),
+    .wr_addr       (b1_addr),
+    .wr_stream     (b1_stream),
+    .wr_relaxed    (b1_relaxed),
+    .wr_merge_en   (b1_merge_en)
+  );
+
+  assign wr_valid[3]        = b1_valid[0];
+  assign wr_data[3]         = b1_data[0];
+  assign wr_be[3]           = b1_be[0];
+  assign wr_addr[3]         = b1_addr[0];
+  assign wr_stream[3]       = b1_stream[0];
+  assign wr_relaxed[3]      = b1_relaxed[0];
+  assign wr_merge_en[3]     = b1_merge_en[0];
+
+  assign wr_valid[5]        = b1_valid[1];
+  assign wr_data[5]         = b1_data[1];
+  assign wr_be[5]           = b1_be[1];
+  assign wr_addr[5]         = b1_addr[1];
+  assign wr_stream[5]       = b1_stream[1];
+  assign wr_relaxed[5]      = b1_relaxed[1];
+  assign wr_merge_en[5]     = b1_merge_en[1];
+
+  // Copy C0: slice 6, in the lower channel
+  wcb_top_steer #(
+    .TARGETS (1)
+  ) u_in1_c0 (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .load          (load),
+    .head_target   (head_target[6]),
+    .head_data     (head.data),
+    .head_be       (head.be),
+    .head_addr     (head.addr),
+    .head_stream   (head.stream),
+    .head_relaxed  (head.relaxed),
+    .head_merge_en (head.merge_en),
+    .wr_valid      (wr_valid[6]),
+    .wr_ready      (wr_ready[6]),
+    .wr_data       (wr_data[6]),
+    .wr_be         (wr_be[6]),
+    .wr_addr       (wr_addr[6]),
+    .wr_stream     (wr_stream[6]),
+    .wr_relaxed    (wr_relaxed[6]),
+    .wr_merge_en   (wr_merge_en[6])
+  );
+
+  // Copy C1: slice 7, in the lower channel
+  wcb_top_steer #(
+    .TARGETS (1)
+  ) u_in1_c1 (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .load          (load),
+    .head_target   (head_target[7]),
+    .head_data     (head.data),
+    .head_be       (head.be),
+    .head_addr     (head.addr),
+    .head_stream   (head.stream),
+    .head_relaxed  (head.relaxed),
+    .head_merge_en (head.merge_en),
+    .wr_valid      (wr_valid[7]),
+    .wr_ready      (wr_ready[7]),
+    .wr_data       (wr_data[7]),
+    .wr_be         (wr_be[7]),
+    .wr_addr       (wr_addr[7]),
+    .wr_stream     (wr_stream[7]),
+    .wr_relaxed    (wr_relaxed[7]),
+    .wr_merge_en   (wr_merge_en[7])
   );
 
 endmodule

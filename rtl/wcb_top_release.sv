@@ -154,7 +154,6 @@ module wcb_top_release
   line_t      slot0;
   line_t      slot1;
   logic       write_pointer;
-  logic       read_pointer;
   logic [1:0] level_next;
 
   logic slot0_clk;
@@ -184,29 +183,50 @@ module wcb_top_release
 
   assign level_next = level + {1'b0, gather_valid} - {1'b0, release_pop};
 
-  // The pointer and count move on the raw handshake
+  // The pointers and count move on the raw handshake
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
       level         <= '0;
       rel_valid_q   <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ gather_valid;
-      read_pointer  <= read_pointer ^ release_pop;
       level         <= level_next;
       rel_valid_q   <= level_next != '0;
+    end
+  end
+
+  // The read pointer selects all 616 release outputs along 300 um of pins.
+  // It is held in one copy for each eighth of the pins, so that each copy
+  // drives a short local tree instead of one long one.
+  localparam int POINTER_COPIES = 8;
+  localparam int COPY_BYTES     = LINE_BYTES / POINTER_COPIES;
+
+  logic [POINTER_COPIES-1:0] read_pointers;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_pointers <= '0;
+    end else begin
+      read_pointers <= read_pointers ^ {POINTER_COPIES{release_pop}};
     end
   end
 
   // Only this gate follows the flop, so rel_valid drops as soon as reset is asserted
   assign rel_valid = rel_valid_q & core_rst_n;
 
-  line_t head;
+  // Each copy selects its own bytes, and the last one the address
+  for (genvar copy = 0; copy < POINTER_COPIES; copy++) begin : gen_head
+    localparam int LOW_BYTE = copy * COPY_BYTES;
 
-  assign head     = read_pointer ? slot1 : slot0;
-  assign rel_data = head.data;
-  assign rel_mask = head.mask;
-  assign rel_addr = head.addr;
+    assign rel_data[8 * LOW_BYTE +: 8 * COPY_BYTES] = read_pointers[copy]
+        ? slot1.data[8 * LOW_BYTE +: 8 * COPY_BYTES]
+        : slot0.data[8 * LOW_BYTE +: 8 * COPY_BYTES];
+    assign rel_mask[LOW_BYTE +: COPY_BYTES] = read_pointers[copy]
+        ? slot1.mask[LOW_BYTE +: COPY_BYTES]
+        : slot0.mask[LOW_BYTE +: COPY_BYTES];
+  end
+
+  assign rel_addr = read_pointers[POINTER_COPIES-1] ? slot1.addr : slot0.addr;
 
 endmodule

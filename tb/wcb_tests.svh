@@ -1609,11 +1609,27 @@ task automatic case_held_write_closes_lines();
 endtask
 
 // =============================================================================
-// steer: stalls of the IN1 steer register in each slice group, and resets
+// steer: stalls of each copy of the IN1 steer register, and resets
 // =============================================================================
-// Slices by group of the steer register: 0 and 1, 2 to 5, 6 and 7
+// Copies of the steer register: A0 for slice 0, A1 for 1, B0 for 2 and 4, B1
+// for 3 and 5, C0 for 6 and C1 for 7
 function automatic int steer_group(int slice);
-  return slice < 2 ? 0 : (slice < 6 ? 1 : 2);
+  case (slice)
+    0:       return 0;
+    1:       return 1;
+    2, 4:    return 2;
+    3, 5:    return 3;
+    6:       return 4;
+    default: return 5;
+  endcase
+endfunction
+
+function automatic string steer_slice_list(int slices[$]);
+  string text;
+  text = $sformatf("%0d", slices[0]);
+  for (int index = 1; index < slices.size(); index++)
+    text = {text, index == slices.size() - 1 ? " and " : ", ", $sformatf("%0d", slices[index])};
+  return text;
 endfunction
 
 // Every line of the run gets an index of its own
@@ -1628,32 +1644,56 @@ task automatic test_steer();
   watchdog_ns  = $realtime + 80000.0;
   release_mode = RELEASE_ON;
 
+  // One write to each copy
   steer_single_line(1, 1'b1);
   steer_single_line(3, 1'b0);
   steer_single_line(6, 1'b1);
   steer_single_line(6, 1'b0);
+  steer_single_line(4, 1'b1);
+  steer_single_line(7, 1'b0);
+  steer_single_line(0, 1'b0);
 
+  // Stalls with writes behind
   steer_stall_behind(0, '{3, 6});
   steer_stall_behind(4, '{1, 7});
   steer_stall_behind(7, '{2, 1});
+  steer_stall_behind(2, '{4, 5}, 1'b1);
+  steer_stall_behind(5, '{3, 2}, 1'b1);
+  steer_stall_behind(6, '{7}, 1'b1);
+  steer_stall_behind(7, '{6}, 1'b1);
+  steer_stall_behind(0, '{1}, 1'b1);
+  steer_stall_behind(1, '{0}, 1'b1);
+
+  // Stalls that end without a load
   steer_stall_held(0, 5, 7);
   steer_stall_held(4, 6, 0);
   steer_stall_held(7, 0, 3);
+  steer_stall_held(5, 4, 6);
+  steer_stall_held(6, 7, 2);
 
+  // W1, S and W2
   steer_strong_pair(0, 3, 1'b0);
   steer_strong_pair(1, 7, 1'b0);
   steer_strong_pair(3, 0, 1'b0);
   steer_strong_pair(2, 6, 1'b0);
   steer_strong_pair(6, 1, 1'b0);
   steer_strong_pair(7, 4, 1'b0);
+  steer_strong_pair(4, 5, 1'b0);
+  steer_strong_pair(7, 6, 1'b0);
   steer_strong_pair(1, 4, 1'b1);
   steer_strong_pair(3, 7, 1'b1);
   steer_strong_pair(6, 0, 1'b1);
 
+  // Core resets with a stalled write
   steer_reset_stalled(1, 4, 3.0 * core_period);
   steer_reset_stalled(5, 6, 0.5 * core_period);
   steer_reset_stalled(6, 2, 12.0 * core_period);
+  steer_reset_stalled(2, 7, 0.5 * core_period);
+  steer_reset_stalled(3, 5, 3.0 * core_period);
+  steer_reset_stalled(7, 6, 12.0 * core_period);
+  steer_reset_stalled(0, 3, 3.0 * core_period);
 
+  // Strongly ordered write across a reset
   steer_strong_after_reset(0.5 * core_period, 6);
   steer_strong_after_reset(3.0 * core_period, 2);
 endtask
@@ -1662,7 +1702,11 @@ endtask
 // stopped, until the slice holds the inbound port for 16 cycles. Each can be
 // followed by a write of another stream to the slices in behind, in turn, so
 // that such a write waits in IN0 behind whichever write stalls in IN1.
-task automatic steer_fill(int slice, int stream, int behind[$] = {}, int behind_stream = 0);
+// With behind_each set, every fill write from the eighth before the slice's
+// threshold (E - 3 lines) on is followed by a write to each slice in behind
+// instead. Those slices then stay far from full, and IN0 holds the first two
+// of these writes when the stall begins.
+task automatic steer_fill(int slice, int stream, int behind[$] = {}, int behind_stream = 0, bit behind_each = 1'b0);
   int index;
 
   release_mode = RELEASE_OFF;
@@ -1671,7 +1715,12 @@ task automatic steer_fill(int slice, int stream, int behind[$] = {}, int behind_
   while (stall_cycles < 16 && index < 3 * WCB_ENTRIES) begin
     if (send_queue.size() == 0) begin
       void'(send(steer_line('hD0, slice), stream, 1'b1, chunk_be(index % 4)));
-      if (behind.size() > 0)
+      if (behind_each) begin
+        if (index >= WCB_ENTRIES - 3 - 8)
+          foreach (behind[position])
+            void'(send(steer_line('hD1, behind[position]), behind_stream, 1'b1, chunk_be(index % 4)));
+      end
+      else if (behind.size() > 0)
         void'(send(steer_line('hD1, behind[index % behind.size()]), behind_stream, 1'b1, chunk_be(index % 4)));
       index++;
     end
@@ -1684,15 +1733,15 @@ endtask
 
 // A strongly ordered full line of each stream, alone in the idle block,
 // leaves exactly 9 cycles after acceptance only while no other slice counts
-// a write of its stream. One line goes to a slice of each group.
+// a write of its stream. One line goes to a slice of each copy.
 task automatic steer_counts_clear(int streams[$], string what);
-  int       slices[3] = '{1, 2, 7};
+  int       slices[6] = '{0, 1, 2, 5, 6, 7};
   wcb_write probe;
 
   core_wait(4);
   foreach (streams[index])
-    foreach (slices[group]) begin
-      probe = send(steer_line('hD2, slices[group]), streams[index], 1'b0, '1);
+    foreach (slices[copy]) begin
+      probe = send(steer_line('hD2, slices[copy]), streams[index], 1'b0, '1);
       drain(60);
       if (!probe.released)
         fail($sformatf("%s: strongly ordered full line of stream %0d to slice %0d held, a count of the stream is not 0",
@@ -1720,9 +1769,10 @@ task automatic steer_single_line(int slice, bit relaxed);
                    slice, relaxed, write.release_cycle - write.accept_cycle));
 endtask
 
-// A full slice stalls IN1 while a relaxed write of another stream waits in
-// IN0 behind it, for slices of the other two groups in turn
-task automatic steer_stall_behind(int slice, int behind[$]);
+// A full slice stalls IN1 while relaxed writes of another stream wait in IN0
+// behind it, for slices of other copies in turn, or with behind_each for all
+// of them at once
+task automatic steer_stall_behind(int slice, int behind[$], bit behind_each = 1'b0);
   int stream;
   int accepted;
   int mark;
@@ -1731,15 +1781,15 @@ task automatic steer_stall_behind(int slice, int behind[$]);
   set_registers(WCB_ENABLE_RESET, 8'd4);
   mark     = model.lines_released;
   accepted = model.writes_accepted;
-  steer_fill(slice, stream, behind, stream + 4);
+  steer_fill(slice, stream, behind, stream + 6, behind_each);
   core_wait(24);
   release_mode = RELEASE_ON;
   wait_sent();
   stall_limit = 1000;
   drain(1500);
   expect_lines(mark, model.writes_accepted - accepted,
-               $sformatf("slice %0d stalled with writes for slices %0d and %0d behind", slice, behind[0], behind[1]));
-  steer_counts_clear('{stream, stream + 4}, $sformatf("after slice %0d stalled", slice));
+               $sformatf("slice %0d stalled with writes for slice %s behind", slice, steer_slice_list(behind)));
+  steer_counts_clear('{stream, stream + 6}, $sformatf("after slice %0d stalled", slice));
 endtask
 
 // A full slice stalls IN1 while a strongly ordered write of the stalled
@@ -1757,7 +1807,7 @@ task automatic steer_stall_held(int slice, int strong_slice, int relaxed_slice);
   accepted = model.writes_accepted;
   steer_fill(slice, stream);
   void'(send(steer_line('hD4, strong_slice), stream, 1'b0, '1));
-  void'(send(steer_line('hD4, relaxed_slice), stream + 8, 1'b1, bytes_be(0, 7)));
+  void'(send(steer_line('hD4, relaxed_slice), stream + 6, 1'b1, bytes_be(0, 7)));
   core_wait(24);
   release_mode   = RELEASE_PULSE;
   release_period = 12;
@@ -1767,11 +1817,11 @@ task automatic steer_stall_held(int slice, int strong_slice, int relaxed_slice);
   drain(1500);
   expect_lines(mark, model.writes_accepted - accepted,
                $sformatf("slice %0d stalled with a strongly ordered write for slice %0d behind", slice, strong_slice));
-  steer_counts_clear('{stream, stream + 8}, $sformatf("after slice %0d stalled behind a strongly ordered write", slice));
+  steer_counts_clear('{stream, stream + 6}, $sformatf("after slice %0d stalled behind a strongly ordered write", slice));
 endtask
 
 // A relaxed 16-byte write W1 of stream 5, directly followed by a strongly
-// ordered full line S of stream 5 to a slice of another group and by a
+// ordered full line S of stream 5 to a slice of another copy and by a
 // relaxed write W2 to W1's line. S waits for W1's line, and W2 starts a line
 // of its own, which the next strongly ordered write of the stream closes.
 // With stalled set, W1's slice is full of another stream's open lines and W1
@@ -1841,7 +1891,7 @@ endtask
 // Core reset while a write waits in IN1 for its full slice. The write never
 // leaves. The write offered across the reset is taken in the first cycle of
 // in_ready, and a strongly ordered write of the stalled stream to another
-// group follows it with more traffic.
+// copy follows it with more traffic.
 task automatic steer_reset_stalled(int slice, int strong_slice, real width);
   wcb_write ordered;
   int       stream;
@@ -1880,17 +1930,17 @@ task automatic steer_reset_stalled(int slice, int strong_slice, real width);
   steer_counts_clear('{stream, 16, 17, 18, 19}, what);
 endtask
 
-// Open lines of one stream in every group, a core reset, and a strongly
+// Open lines of one stream in every copy, a core reset, and a strongly
 // ordered full line of that stream offered while the reset lasts. It is
 // taken in the first cycle of in_ready and, with every count cleared by the
 // reset, leaves at the latency of an idle block.
 task automatic steer_strong_after_reset(real width, int slice);
-  int       open_slices[3] = '{0, 4, 7};
+  int       open_slices[6] = '{0, 1, 4, 3, 6, 7};
   wcb_write ordered;
 
   set_registers(WCB_ENABLE_RESET, 8'd255);
   foreach (open_slices[index])
-    void'(send(steer_line('hD7, open_slices[index]), 9, 1'b1, chunk_be(index)));
+    void'(send(steer_line('hD7, open_slices[index]), 9, 1'b1, chunk_be(index % 4)));
   wait_sent();
   core_wait(12);
 

@@ -5,7 +5,7 @@
 
 set build $::env(TOP_BUILD)
 
-read_db $build/route.odb
+read_db $build/fix.odb
 source flow/top/views.tcl
 source flow/top/checks.tcl
 source flow/top/reports.tcl

@@ -150,6 +150,59 @@ foreach inst $moved {
 }
 
 # -----------------------------------------------------------------------------
+# Release buffer in its strip
+# -----------------------------------------------------------------------------
+# In run 32 the placer left 320 slot flops and 80 of the output muxes at the
+# right end of the gather channel, 100 um below their pins, and their clock
+# leaves reached them from the strip on global routes with 400 ps of slew.
+# In run 34 the read pointer's copies, the placer's buffers after them and
+# after the muxes stayed there, and the last eight bytes missed by up to
+# 257 ps on the global routes. Those buffers are removed, and every slot
+# flop, pointer copy and output mux below the strip goes up to its lowest
+# row.
+proc release_cell {name} {
+    return [expr {[string match {u_release.slot[01]*} $name] || [string match {u_release.rel_*} $name] \
+        || [string match {u_release.read_pointers*} $name]}]
+}
+
+set release_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {![release_cell [$inst getName]]} continue
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach load [$net getITerms] {
+            set buffer [$load getInst]
+            if {[$load isInputSignal] && [string match BUF* [[$buffer getMaster] getName]] && [string match place* [$buffer getName]]} {
+                dict set release_buffers [$buffer getName] [get_cells [$buffer getName]]
+                lappend queue [[$buffer findITerm Y] getNet]
+            }
+        }
+    }
+}
+if {[dict size $release_buffers]} {
+    remove_buffers {*}[dict values $release_buffers]
+}
+
+set strip_low [expr {[[[$block findInst {gen_slice\[2\].u_slice}] getBBox] yMax] + [ord::microns_to_dbu [expr {$macro_halo + 0.6}]]}]
+set lifted 0
+foreach inst [$block getInsts] {
+    if {![release_cell [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$y < $strip_low} {
+        $inst setLocation $x $strip_low
+        $inst setPlacementStatus PLACED
+        incr lifted
+    }
+}
+puts "release buffer: [dict size $release_buffers] placement buffers removed, $lifted slot flops, pointer copies and output muxes moved up into the strip"
+
+# -----------------------------------------------------------------------------
 # Last gather level beside the release buffer
 # -----------------------------------------------------------------------------
 # The gate that joins a bit of the three column gathers drives only that
@@ -207,16 +260,112 @@ if {$moved_joins < 616} {
 puts "gather joins: $moved_joins gates and [expr {[dict size $join_slots] - $moved_joins}] buffers moved to the slots"
 
 # -----------------------------------------------------------------------------
+# Risers of the left gather
+# -----------------------------------------------------------------------------
+# Each output of the gather of slices 0 and 1 goes straight up over its
+# slice on M7 to a buffer in the strip above slices 0 and 1, and runs along
+# the upper strip to its join. In run 32 these 621 wires crossed into the
+# right half at the hub's height and ran along the gather channel, whose
+# left half overflowed. The placer's buffers on them are removed first.
+proc gather_left_outputs {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {u_release.u_gather_left/*} [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && ![string match {u_release.u_gather_left/*} [[$load getInst] getName]]} {
+                    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+set riser_buffers [dict create]
+foreach net [gather_left_outputs] {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach load [$current getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [string match place* [$inst getName]]} {
+                dict set riser_buffers [$inst getName] [get_cells [$inst getName]]
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+if {[dict size $riser_buffers]} {
+    remove_buffers {*}[dict values $riser_buffers]
+}
+
+set risers 0
+foreach net [gather_left_outputs] {
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match {u_release.gathered*} [[$load getInst] getName]]} {
+            lappend loads $load
+        }
+    }
+    if {![llength $loads]} continue
+
+    set name   gather_riser_$risers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $crossing_buffer] $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $strip_low
+    $buffer setPlacementStatus PLACED
+    incr risers
+}
+if {$risers < 600} {
+    utl::error FLW 54 "$risers outputs of the left gather reach the joins, fewer than 600"
+}
+puts "left gather: [dict size $riser_buffers] placement buffers removed, $risers risers in the strip above slices 0 and 1"
+
+# -----------------------------------------------------------------------------
 # Copies of IN1 beside their slices
 # -----------------------------------------------------------------------------
 # Each copy flop, with the inverters and buffers between it and the slice
 # pins, stands at the mean of the pins that it drives, held within the rows
-# of its channel. Copy A serves slices 0 and 1 from the hub, copy B slices 2
-# to 5 from the gather channel and copy C slices 6 and 7 from the lower
-# channel. They are moved after global placement and legalized with the
+# of its channel. Copies A0 and A1 serve slices 0 and 1 from the hub, B0
+# and B1 slices 2 and 4 and slices 3 and 5 from the gather channel, and C0
+# and C1 slices 6 and 7 from the lower channel. The pins of one column lie at
+# the same x, so each copy flop stands beside or between its pins. They are moved after global placement and legalized with the
 # rest. Fixed at these places during global placement, each flop and its
 # inverter overfilled their density bin, and the placer's overflow stopped
 # at 0.13.
+# Duplicated registers that synthesis must keep apart
+set expected_flops {
+    {u_inbound.u_in1_a0.*}      624
+    {u_inbound.u_in1_a1.*}      624
+    {u_inbound.u_in1_b0.*}      625
+    {u_inbound.u_in1_b1.*}      625
+    {u_inbound.u_in1_c0.*}      624
+    {u_inbound.u_in1_c1.*}      624
+    {u_inbound.in1_target*}     8
+    {u_release.read_pointers*}  8
+}
+foreach {pattern expected} $expected_flops {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+            incr found
+        }
+    }
+    if {$found != $expected} {
+        utl::error FLW 53 "$found flops match $pattern, not $expected"
+    }
+}
+
 proc slice_loads {inst} {
     set pins  {}
     set chain {}
@@ -258,9 +407,7 @@ set copy_counts [dict create a 0 b 0 c 0]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} continue
     set name [$inst getName]
-    if {[string match {u_inbound.in1*} $name]} {
-        set copy a
-    } elseif {![regexp {^u_inbound\.u_in1_([bc])\.} $name -> copy]} {
+    if {![regexp {^u_inbound\.u_in1_([abc])[01]\.} $name -> copy]} {
         continue
     }
     lassign [slice_loads $inst] pins chain
@@ -286,12 +433,12 @@ dict for {copy count} $copy_counts {
         utl::error FLW 51 "copy [string toupper $copy] of IN1 has $count flops that drive slice pins, fewer than 600"
     }
 }
-puts "IN1 copies beside their slices: [dict get $copy_counts a] flops of copy A, [dict get $copy_counts b] of copy B, [dict get $copy_counts c] of copy C"
+puts "IN1 copies beside their slices: [dict get $copy_counts a] flops of copies A0 and A1, [dict get $copy_counts b] of B0 and B1, [dict get $copy_counts c] of C0 and C1"
 
 # -----------------------------------------------------------------------------
-# One crossing of the feed of copies B and C
+# One crossing of the feed of the right half's copies
 # -----------------------------------------------------------------------------
-# The feed from IN0 to copies B and C crosses into the right half once. In
+# The feed from IN0 to copies B0 to C1 crosses into the right half once. In
 # run 26, 1,277 nets ran from the hub into the right half across x = 318 to
 # 324 um, against about 1,200 horizontal tracks within the hub's height,
 # where the placer and repair gave each right-hand slice its own branch.
@@ -322,7 +469,7 @@ set buffer_master [[ord::get_db] findMaster $crossing_buffer]
 proc feed_nets {} {
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^u_inbound\.u_in1_[bc]\.} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        if {![regexp {^u_inbound\.u_in1_[bc][01]\.} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
         set data [$inst findITerm D]
         if {$data ne "NULL" && [$data getNet] ne "NULL"} {
             dict set nets [[$data getNet] getName] [$data getNet]
@@ -369,7 +516,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 }
 set count [llength $crossing_nets]
 if {$count < 600} {
-    utl::error FLW 50 "$count feed bits of copies B and C cross into the right half from the hub, fewer than 600"
+    utl::error FLW 50 "$count feed bits of copies B0 to C1 cross into the right half from the hub, fewer than 600"
 }
 
 set columns $crossing_buffer_columns
@@ -400,6 +547,45 @@ foreach entry $crossing_nets {
     incr index
 }
 puts "IN1 feed: $count crossing buffers in the channel between slices 1 and 2, $right_drivers drivers moved from the right half to the hub's end"
+
+# The right column's copies get a second buffer in the channel between
+# slices 2 and 3, at the height of the bit's crossing buffer. Without it a
+# bit drove up to 330 um of M6 and 300 um of M7 from the crossing buffer,
+# and repair could only put its buffers in the channels' rows.
+set column_slice [$block findInst {gen_slice\[3\].u_slice}]
+set column_x     [[$column_slice getBBox] xMin]
+set column_x0    [expr {[[$upper_slice getBBox] xMax] + [ord::microns_to_dbu 1.0]}]
+set column_x1    [expr {$column_x - [ord::microns_to_dbu 1.0]}]
+set column_count 0
+for {set index 0} {$index < $count} {incr index} {
+    set crossing [$block findInst feed_crossing_$index]
+    set feed     [[$crossing findITerm Y] getNet]
+    set right    {}
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getBBox] xMin] >= $column_x} {
+            lappend right $iterm
+        }
+    }
+    if {![llength $right]} continue
+
+    set name   feed_column_$index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    foreach iterm $right {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lassign [$crossing getLocation] x y
+    $buffer setLocation [expr {$column_x0 + ($column_x1 - $column_x0) * ($index % $columns) / $columns}] $y
+    $buffer setPlacementStatus PLACED
+    incr column_count
+}
+if {$column_count < 600} {
+    utl::error FLW 52 "$column_count feed bits reach the right column's copies, fewer than 600"
+}
+puts "IN1 feed: $column_count column buffers in the channel between slices 2 and 3"
 
 # -----------------------------------------------------------------------------
 # Port buffers and electrical repair
@@ -494,8 +680,8 @@ report_group $report "Outstanding counts"       -to [get_cells {u_pending.gen_st
 report_group $report "Release arbiter"          -to [get_cells {u_release.grant* u_release.above_mask*}]
 report_group $report "Gather from slices 0, 1"  -from $near_slices -to [get_cells u_release.slot*]
 report_group $report "Gather from slices 6, 7"  -from $low_slices -to [get_cells u_release.slot*]
-report_group $report "IN1 feed"                 -from [get_cells u_inbound.head*] -to [get_cells {u_inbound.u_in1_b.* u_inbound.u_in1_c.*}]
-report_group $report "IN1 copies to slices"     -from [get_cells {u_inbound.in1* u_inbound.u_in1_b.* u_inbound.u_in1_c.*}] -to [get_cells gen_slice*]
+report_group $report "IN1 feed"                 -from [get_cells u_inbound.head*] -to [get_cells {u_inbound.u_in1_a?.* u_inbound.u_in1_b?.* u_inbound.u_in1_c?.*}]
+report_group $report "IN1 copies to slices"     -from [get_cells {u_inbound.u_in1_a?.* u_inbound.u_in1_b?.* u_inbound.u_in1_c?.*}] -to [get_cells gen_slice*]
 report_group $report "Worst path"
 
 # Where each unit landed: 5th, 50th and 95th percentile of its cells' x and
@@ -504,7 +690,7 @@ set units {
     in0     {u_inbound.head* u_inbound.skid*}
     copy    {u_inbound.merge_enables*]}
     lookup  {u_inbound.merge_enables*_QN* u_inbound.port_write*}
-    in1     {u_inbound.in1*}
+    in1     {u_inbound.in1* u_inbound.u_in1_*}
     counts  {u_pending.*}
     arbiter {u_release.grant* u_release.above_mask*}
     gather  {u_release.gathered* out_*}

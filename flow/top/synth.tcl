@@ -81,11 +81,15 @@ foreach module $gather_modules {
 # -----------------------------------------------------------------------------
 # Copies of IN1
 # -----------------------------------------------------------------------------
-# The three copies hold the same write, each beside its own slices. Their
+# The copies hold the same write, each beside its own slices. Their
 # flops are marked keep to stop a merge of equal registers. Copy A is marked
 # too, because a merge keeps a marked flop and moves the loads of an unmarked
 # one onto it.
 yosys setattr -set keep 1 wcb_top_inbound*/w:in1* %ci1 {wcb_top_inbound*/t:$dff} %i {wcb_top_steer*/t:$dff}
+
+# Copies of the release buffer's read pointer, one for each eighth of the
+# release pins, kept apart for the same reason
+yosys setattr -set keep 1 wcb_top_release*/w:read_pointers %ci1 {wcb_top_release*/t:$*dff*} %i
 
 # -----------------------------------------------------------------------------
 # Generic synthesis, flat but for the gathers

@@ -6,8 +6,8 @@
 # -----------------------------------------------------------------------------
 # Settings
 # -----------------------------------------------------------------------------
-# The top runs on at most four threads, whatever NUM_THREADS the caller gives.
-TOP_NUM_THREADS ?= $(if $(filter 1 2 3,$(NUM_THREADS)),$(NUM_THREADS),4)
+# The top runs on eight threads, or on fewer where the caller gives one to three.
+TOP_NUM_THREADS ?= $(if $(filter 1 2 3,$(NUM_THREADS)),$(NUM_THREADS),8)
 TOP_BUILD       ?= build/wcb_top
 TOP_CORNER      ?= SS
 SLICE_BUILD     ?= build/wcb_slice
@@ -51,8 +51,10 @@ top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/top/balance.tc
 top_grt_inputs       = flow/top/grt.tcl flow/top/reports.tcl flow/top/balance.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/cts.odb \
 	flow/top/route_view.tcl $(SLICE_ROUTE)
 top_route_inputs     = flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/grt.odb
-top_final_inputs     = flow/top/final.tcl flow/top/reports.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
+top_fix_inputs       = flow/top/extract.tcl flow/top/fix.tcl flow/top/reports.tcl flow/eco/route.tcl $(TOP_VIEWS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/route.odb
+top_final_inputs     = flow/top/final.tcl flow/top/reports.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
+	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/fix.odb
 top_gds_inputs       = $(TOP_BUILD)/final.def $(SLICE_GDS)
 top_lef_inputs       = flow/top/slice_views.tcl flow/top/route_view.tcl flow/common/platform.tcl flow/common/openroad.tcl \
 	$(or $(wildcard $(SLICE_BUILD)/final.odb),$(wildcard $(SLICE_BUILD)/pdn.odb),$(SLICE_BUILD)/floorplan.odb)
@@ -71,7 +73,8 @@ top_scan_needs      = $(TOP_BUILD)/place.odb
 top_cts_needs       = $(TOP_BUILD)/scan.odb $(SLICE_ROUTE)
 top_grt_needs       = $(TOP_BUILD)/cts.odb $(SLICE_ROUTE)
 top_route_needs     = $(TOP_BUILD)/grt.odb
-top_final_needs     = $(TOP_BUILD)/route.odb
+top_fix_needs       = $(TOP_BUILD)/route.odb
+top_final_needs     = $(TOP_BUILD)/fix.odb
 top_gds_needs       = $(TOP_BUILD)/final.odb
 
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -94,7 +97,7 @@ $(SLICE_VIEWS)/%.inputs: top-force
 # Stages
 # -----------------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-pdn top-place top-ir check-floorplan-top slice-views top-force
-.PHONY: top-scan top-cts top-grt top-route top-final top-gds
+.PHONY: top-scan top-cts top-grt top-route top-fix top-final top-gds
 
 top-synth:     $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -104,6 +107,7 @@ top-scan:      $(TOP_BUILD)/scan.odb
 top-cts:       $(TOP_BUILD)/cts.odb
 top-grt:       $(TOP_BUILD)/grt.odb
 top-route:     $(TOP_BUILD)/route.odb
+top-fix:       $(TOP_BUILD)/fix.odb
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 
@@ -137,6 +141,11 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call top_run,$(OPENROAD) flow/top/route.tcl,$(TOP_BUILD)/route.log)
+
+# Extraction in a session of its own, then repair and reroute on it
+$(TOP_BUILD)/fix.odb: $(TOP_BUILD)/fix.inputs
+	$(call top_run,$(OPENROAD) flow/top/extract.tcl,$(TOP_BUILD)/extract.log)
+	$(call top_run,$(OPENROAD) flow/top/fix.tcl,$(TOP_BUILD)/fix.log)
 
 # The final stage writes the netlist, DEF, constraints and SPEF of each corner
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs

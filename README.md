@@ -91,7 +91,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Relaxed write throughput | at least 950 writes per 1,000 cycles | 1,000 | testbench `+test=workload`, commit 110e42e |
 | Full-line latency | at most 10 cycles | 9 | testbench `+test=latency`, commit 110e42e |
 | Full-line release rate | one line per cycle | 1,000 lines per 1,000 cycles | testbench `+test=latency`, commit 110e42e |
-| Data-then-flag throughput | recorded | 676.2 writes per 1,000 cycles | testbench `+test=flagged,strong`, commit a32b88c |
+| Data-then-flag throughput | recorded | 673.2 writes per 1,000 cycles (676.2 at commit a32b88c) | testbench `+test=flagged,strong`, commit 207270b |
 | Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=flagged,strong`, commit a32b88c |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passed; top 30 of 30 mutants (20 of 20 in control logic), 28 of 30 in a second draw (seed 2); slice 26 of 30 | `signoff --only mutants`, commit 3d19cc1 |
 | Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice runs 23e, 23r, 26, 27 and 30, `signoff` (gatesim), commits 65fa603, 23e5ed9, 9e8d95c, 4744cc3 and de0aee4 |
