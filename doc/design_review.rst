@@ -329,12 +329,12 @@ The findings are listed below.
 |     |        | registers, which equivalence by      |                                 |                                |
 |     |        | register name needs.                 |                                 |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+
-| R35 | high   | With copy A split, the plan said the | Section 4.5 gives the target    | steer run: stalls in slice 0   |
-|     |        | hub's target loads only under the    | the valid bit's rule (load,     | with writes behind to other    |
-|     |        | load enable and also that each       | hold while its slice's wr_ready | groups. Equivalence of the     |
-|     |        | copy's valid bit equals it. A target | is 0, clear otherwise) and the  | top.                           |
-|     |        | left at slice 0 after slice 0 took   | load enable in full. The RTL's  |                                |
-|     |        | its write, with slice 0's wr_ready   | target already clears when no   |                                |
+| R35 | high   | With copy A split, the plan said the | Section 4.5 gives the target    | steer run: writes to other     |
+|     |        | hub's target loads only under the    | the valid bit's rule (load,     | copies taken one a cycle       |
+|     |        | load enable and also that each       | hold while its slice's wr_ready | beside a nearly full slice     |
+|     |        | copy's valid bit equals it. A target | is 0, clear otherwise) and the  | with IN1 empty (slices 1, 4    |
+|     |        | left at slice 0 after slice 0 took   | load enable in full. The RTL's  | and 6); a planted target that  |
+|     |        | its write, with slice 0's wr_ready   | target already clears when no   | never clears fails them.       |
 |     |        | then at 0, would hold a write for    | slice of IN1 is stalled.        |                                |
 |     |        | slice 5 in IN0 with IN1 empty.       |                                 |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+

@@ -641,9 +641,9 @@ The pins are placed on the edges below.
 | ``in_data``, ``in_be``                       | the notch's horizontal inner edge    |
 |                                              | (the hub's lower edge)               |
 +----------------------------------------------+--------------------------------------+
-| ``in_addr``, ``in_stream``, ``in_relaxed``,  | the notch's vertical inner edge,     |
-| ``in_valid``, ``in_ready``, ``core_clk``,    | near the inner corner                |
-| ``core_rst_n``                               |                                      |
+| ``in_addr``, ``in_stream``, ``in_relaxed``,  | the notch's horizontal inner edge,   |
+| ``in_valid``, ``in_ready``, ``core_clk``,    | between ``in_be`` and the inner      |
+| ``core_rst_n``                               | corner                               |
 +----------------------------------------------+--------------------------------------+
 | ``rel_``                                     | the upper long edge, above slices 2  |
 |                                              | and 3                                |

@@ -327,10 +327,10 @@ Run                        Drives                                      Checks   
                            channel both behind it, 6 and 7, and 0 and  exactly 9; after each stall and reset, a
                            1, each with writes for the other behind    strongly ordered full line of every stream
                            it, and 0, 4, 5, 6 and 7 with a strongly    used leaves 9 cycles after acceptance,
-                           ordered write of the stalled stream behind  from each copy
-                           it while the slice drains one line in 12
-                           cycles; W1, S and W2 (a relaxed 16-byte
-                           write of stream 5, a strongly ordered full
+                           ordered write of the stalled stream behind  from each copy; in the stalls that end
+                           it while the slice drains one line in 12    with IN1 empty, the six writes taken in
+                           cycles; W1, S and W2 (a relaxed 16-byte     consecutive cycles and the third write
+                           write of stream 5, a strongly ordered full  behind a write for the full slice refused
                            line of stream 5 to another copy, a write
                            to W1's line) for eight pairs of copies,
                            and with W1 stalled in IN1 in slices 1, 3
@@ -338,7 +338,12 @@ Run                        Drives                                      Checks   
                            5, 6 and 7 stalled; a strongly ordered
                            full line offered across a core reset
                            after open lines of its stream in every
-                           copy
+                           copy; slices 1, 4 and 6 filled so that the
+                           last write waits alone in IN1, two lines
+                           released with ``rel_ready`` otherwise 0,
+                           then six relaxed writes for slices of the
+                           other copies and a write for the full
+                           slice with three behind it
 ``test=model_cases``       the eight counterexamples of the Murphi     as each case states, and sections 2 and 3   R1, R4,
                            models, each also a run of its own under                                                R12
                            the name that the model write-up gives
@@ -353,11 +358,11 @@ Run                        Drives                                      Checks   
 
 Every reset in a run is asserted mid-cycle, 30% of a core period after an
 edge for the core reset and 45% of a fabric period after an edge for the
-fabric reset. All runs together took 8.1 s of simulation on the RTL with
+fabric reset. All runs together took 10.8 s of simulation on the RTL with
 Verilator in the last ``signoff`` run, which shared the machine with other
-jobs, of the 40 s allowed. The longest was the ``slices`` run, at 2.5 s for
-63 us of simulated time. The workload run took 1.5 s, and the ``steer`` run
-1.1 s for 31 us.
+jobs, of the 40 s allowed. The longest was the ``slices`` run, at 2.6 s for
+63 us of simulated time. The workload run took 2.1 s, and the ``steer`` run
+1.7 s for 33 us.
 
 5 Results
 =========
@@ -651,6 +656,89 @@ Bench, twelve runs          all pass, 8.1 s of simulation
 Coverage, mutants and the ``gatesim`` check have not been run with the new
 cases.
 
+Two more faults were planted in copies of the RTL of commit 2711b94, built
+apart from the project in the way that ``signoff`` builds the bench. One
+removes the clearing of the hub's ``in1_target`` (Specification, section
+4.5), so that a target bit stays set after its slice has taken the write.
+The other makes copy 3 of the read pointer (Specification, section 4.4)
+toggle on ``gather_valid`` in place of ``release_pop``. The twelve runs, and
+the 41 cases of the ``steer`` run one at a time, were run on both copies and
+on the RTL without a fault, where all pass. The results are listed below.
+
+==================================  ====================================  ===========================
+Fault                               Cases that fail                       Other runs that fail
+==================================  ====================================  ===========================
+Hub's ``in1_target`` loads only     none                                  none
+under the load enable
+Copy 3 of the read pointer toggles  all 41                                all eleven
+on ``gather_valid``
+==================================  ====================================  ===========================
+
+Copy 3 then equals the write pointer. While the release buffer holds one
+line, it selects the other slot for bytes 24 to 31 of the data and mask. In
+ten runs the first line to leave failed with those bytes missing from its
+mask ("line 0x0de80e0308 mask 0xffffffff00ffffff is not the oldest pending
+writes of its address" at cycle 166 of the workload run). In the ``resets``
+run and the random run with seed 2 the bytes changed while ``rel_ready`` was
+0.
+
+The target fault survived every run, the whole ``steer`` run included. A
+stale bit makes IN1 look busy only while its slice's ``wr_ready`` is 0, and
+then holds IN0's next write until that slice has room. A monitor built apart
+from the project counted stale bits in 95,507 cycles over the twelve runs,
+23,183 of them in the ``steer`` run, but a stale bit on a slice whose
+``wr_ready`` was 0 in only 36 cycles, none of them in the ``steer`` run.
+Loads were held in 5 cycles of the ``slices`` run, at most 3 in a row, and
+every run printed the same lines as on the RTL without the fault. The
+Interface (section 6.2) promises one write per cycle only while no slice is
+nearly full, so no check failed such a stall, and no case held one slice
+nearly full with IN1 empty while writes for other slices waited.
+
+Three cases were therefore added at the end of the ``steer`` run, 44 in all.
+Each fills slice 1, 4 or 6 (copies A1, B0 and C0) with ``rel_ready`` at 0
+until the slice holds the inbound port, drains the block and sends the same
+fill again without the two writes that IN0 held. The last write then waits
+alone in IN1 while the slice holds 31 lines. Two lines leave the release
+port, the slice takes that write with 29 lines and is back at 30, and IN1 is
+empty. Six relaxed writes for slices of the other copies must then be taken
+in consecutive cycles, because only a write that waits for its own slice
+stalls IN1 (Specification, section 4.3). A write for the full slice must
+then wait in IN1 while the port refuses the third write behind it, which
+shows that the slice was still nearly full. Every write must leave as the
+model predicts.
+
+The bench was run by ``signoff`` with ``--only lock,design,bench`` on the RTL
+in the tree. It was also run with ``--only bench`` from a copy of the bench,
+the RTL and the sign-off configuration, made apart from the project, whose RTL
+carries the target fault. The results are listed below.
+
+=====================  ===========================  ===============================
+Run                    RTL in the tree              RTL with the target fault
+=====================  ===========================  ===============================
+``steer``              pass, 33 us, 2,191 writes,   fail in each of the three new
+                       1,899 lines, 1.7 s           cases
+The other eleven runs  pass                         pass
+Lock and design        pass                         not run
+=====================  ===========================  ===============================
+
+On the faulted copy IN0 took the first two of the six writes and the port
+then refused the third, held by the stale target bit of the full slice
+("slice 1 nearly full with IN1 empty: write 3 of 6, for slice 6, not taken,
+expected in cycle 26822, although IN1 stalls only for a write whose own
+slice has wr_ready at 0"). Slices 4 and 6 failed in the same way, at their
+writes for slices 5 and 7. Every line still left as the model predicted once
+``rel_ready`` returned to 1. A monitor built apart from the project showed on
+the RTL in the tree that the slice holds 31 lines when the fill stops, that
+the hub's target clears at the edge where the slice takes the write, and that
+the six writes load IN1 in consecutive cycles. With one line released in place
+of two, the slice kept its write in IN1 and the case failed on that RTL too.
+With three, the slice was no longer nearly full and the check of the refused
+write failed. A change in the number of lines that a held slice keeps
+therefore fails the cases rather than leaving them unable to see the fault.
+
+Coverage, mutants and the ``gatesim`` check have not been run with these
+cases, and the read pointer fault was not run again.
+
 Two more mutant draws left survivors. The draw with ``--seed 2`` on the RTL
 of commit a32b88c, run with the bench before its ``steer`` run, caught 24 of
 30 mutants over all modules and 19 of 20 in control logic. The default draw
@@ -799,6 +887,10 @@ one reading.
 - While ``rel_ready`` is 1 and lines wait, the release port must transfer a
   line in every cycle, also in the cycle after ``rel_ready`` returns to 1.
   The Interface (section 6.2) states this for ``rel_ready`` held at 1.
+- While one slice is nearly full and IN1 is empty, writes for other slices
+  must be taken at one per cycle. The Interface (section 6.2) promises that
+  rate only while no slice is nearly full, but the Specification (section
+  4.3) stalls IN1 only for a write that waits for its own slice.
 - While a line waits for ``rel_ready``, only the bytes under its mask are
   compared, since the others carry no defined value.
 - A write counts as entering the block at its handshake, so a write accepted
@@ -858,8 +950,8 @@ The testbench leaves the items below unchecked.
 - ``OCCUPANCY`` during traffic is checked only for range.
 - Every fill of the ``steer`` run fails unless the slice holds the inbound
   port, but which write waits in IN1 and which in IN0 when the stall ends is
-  shown at the ports only for W1, because the write behind W2 must then be
-  refused. The other cases were confirmed by the monitor of section 5, once
+  shown at the ports only for W1 and for the three stalls that end with IN1
+  empty, because a write behind must then be refused. The other cases were confirmed by the monitor of section 5, once
   with three copies of IN1 and once with six, so a change in the number of
   writes that a slice takes can move them without a failure.
 - The ``gatesim`` check has run only on the slice's synthesized netlist,

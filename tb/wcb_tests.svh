@@ -1696,6 +1696,11 @@ task automatic test_steer();
   // Strongly ordered write across a reset
   steer_strong_after_reset(0.5 * core_period, 6);
   steer_strong_after_reset(3.0 * core_period, 2);
+
+  // Stalls that end with IN1 empty
+  steer_stall_cleared(1, '{0, 3, 6, 7, 2, 5});
+  steer_stall_cleared(4, '{7, 0, 5, 1, 6, 3});
+  steer_stall_cleared(6, '{2, 1, 7, 3, 0, 5});
 endtask
 
 // Partial writes to distinct lines of one slice with the release port
@@ -1818,6 +1823,86 @@ task automatic steer_stall_held(int slice, int strong_slice, int relaxed_slice);
   expect_lines(mark, model.writes_accepted - accepted,
                $sformatf("slice %0d stalled with a strongly ordered write for slice %0d behind", slice, strong_slice));
   steer_counts_clear('{stream, stream + 6}, $sformatf("after slice %0d stalled behind a strongly ordered write", slice));
+endtask
+
+// A full slice takes its last write from IN1 with nothing behind it and is
+// nearly full again. IN1 is then empty, so relaxed writes for slices of other
+// copies must be taken at one per cycle while rel_ready stays 0. A target
+// bit left set after the slice took its write would hold them until the slice
+// has room. A write for the full slice then waits in IN1, so the port refuses
+// the third write behind it, which shows that the slice was still nearly full.
+task automatic steer_stall_cleared(int slice, int others[$]);
+  wcb_write behind[$];
+  wcb_write refused;
+  longint   first;
+  bit       flowing;
+  int       stream;
+  int       taken;
+  int       accepted;
+  int       mark;
+  string    what;
+
+  what   = $sformatf("slice %0d nearly full with IN1 empty", slice);
+  stream = 20 + steer_group(slice);
+  set_registers(WCB_ENABLE_RESET, 8'd255);
+
+  // Writes that the empty slice takes before it holds the port
+  accepted = model.writes_accepted;
+  steer_fill(slice, stream);
+  taken        = model.writes_accepted - accepted;
+  release_mode = RELEASE_ON;
+  stall_limit  = 1000;
+  flush_streams(32'h1 << stream);
+
+  // The same fill without the two writes that IN0 held leaves the last one
+  // alone in IN1
+  release_mode = RELEASE_OFF;
+  stall_limit  = 100000;
+  mark         = model.lines_released;
+  accepted     = model.writes_accepted;
+  for (int index = 0; index < taken - 2; index++)
+    void'(send(steer_line('hD8, slice), stream, 1'b1, chunk_be(index % 4)));
+  wait_sent();
+  core_wait(24);
+
+  // The held slice has 31 lines. Two lines leave the port, so it takes that
+  // write with 29 and is back at 30, where wr_ready stays 0.
+  release_mode = RELEASE_ON;
+  core_wait(2);
+  release_mode = RELEASE_OFF;
+  core_wait(16);
+
+  // Writes for other copies
+  first = core_cycle + 2;
+  foreach (others[index])
+    behind.push_back(send(steer_line('hD9, others[index]), stream + 6, 1'b1, bytes_be(0, 7)));
+  core_wait(others.size() + 8);
+  flowing = 1'b1;
+  foreach (behind[index])
+    if (flowing && (behind[index].id < 0 || behind[index].accept_cycle != first + index)) begin
+      fail($sformatf("%s: write %0d of %0d, for slice %0d, %s, expected in cycle %0d, although IN1 stalls only for a write whose own slice has wr_ready at 0",
+                     what, index + 1, behind.size(), others[index],
+                     behind[index].id < 0 ? "not taken" : $sformatf("taken in cycle %0d", behind[index].accept_cycle),
+                     first + index));
+      flowing = 1'b0;
+    end
+
+  // The slice must still be nearly full, or the case shows nothing
+  if (flowing) begin
+    void'(send(steer_line('hD9, slice), stream, 1'b1, bytes_be(8, 15)));
+    for (int index = 0; index < 3; index++)
+      refused = send(steer_line('hD9, others[index]), stream + 6, 1'b1, bytes_be(8, 15));
+    core_wait(16);
+    if (refused.id >= 0)
+      fail($sformatf("%s: the third write behind a write for slice %0d was taken, so the slice was not nearly full",
+                     what, slice));
+  end
+
+  release_mode = RELEASE_ON;
+  wait_sent();
+  stall_limit = 1000;
+  flush_streams((32'h1 << stream) | (32'h1 << (stream + 6)));
+  expect_lines(mark, model.writes_accepted - accepted, what);
 endtask
 
 // A relaxed 16-byte write W1 of stream 5, directly followed by a strongly

@@ -32,8 +32,10 @@ set reroute [dict create]
 set channel [open $build/route_drc.rpt]
 set report  [read $channel]
 close $channel
+# The sources are split on spaces, not read as a Tcl list, which would drop
+# the backslashes of escaped bus indices in the net names
 foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $report] {
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
             dict set reroute $name 1
         }
@@ -91,9 +93,9 @@ destroy_wires [dict keys $reroute]
 global_route -end_incremental -allow_congestion
 
 # =============================================================================
-# Detailed route and fillers
+# Detailed route
 # =============================================================================
+# Fillers follow in a session of their own (fill.tcl), as after the route
+# stage
 route_with_retries $build/fix_drc.rpt fix
-place_fillers
-
-write_db $build/fix.odb
+write_db $build/fix_unfilled.odb

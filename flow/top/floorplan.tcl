@@ -295,10 +295,12 @@ set step  $bus_pin_step
 set start [expr {($notch_width - $step * ([llength $ports] - 1)) / 2}]
 place_edge_pins $ports M5 up $notch_height $start $step
 
-# Inbound control, address and the core clock and reset, down the notch's
-# vertical inner edge from its inner corner
+# Inbound control, address and the core clock and reset, along the hub's
+# lower edge from the notch's inner corner. On the notch's vertical edge
+# they faced slice 4 across the 3 um strip beside the notch, and their
+# gcells, inside the notch's blockage, overflowed by 85 in run 34.
 set ports [concat core_clk core_rst_n in_valid in_ready in_relaxed [bus in_stream 5] [bus in_addr 40]]
-place_edge_pins $ports M4 right $notch_width [expr {$notch_height - 1.0}] -$side_pin_step
+place_edge_pins $ports M5 up $notch_height [expr {$notch_width - 1.0}] -$bus_pin_step
 
 # Release port, byte by byte along the upper edge above slices 2 and 3
 set ports {rel_valid rel_ready}

@@ -77,20 +77,6 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 }
 
 # =============================================================================
-# Repair on routes
-# =============================================================================
-if {$repair_on_routes} {
-    global_route -start_incremental
-    repair_design
-    # Buffer removal would join the two sides of a broadcast crossing again
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-    repair_hold
-    detailed_placement -max_displacement $legalize_reach
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_repair.rpt
-    estimate_parasitics -global_routing
-}
-
-# =============================================================================
 # Antennas
 # =============================================================================
 repair_antennas -ratio_margin $antenna_margin
@@ -98,6 +84,6 @@ check_placement -verbose
 check_antennas -report_file $build/grt_antennas.rpt
 
 report_clock_tree_figures
-report_top "global route, repaired"
+report_top "global route, balanced"
 
 write_db $build/grt.odb

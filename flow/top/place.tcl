@@ -141,9 +141,9 @@ if {[llength $buffers]} {
     remove_buffers {*}$buffers
 }
 
-# Just inside the notch's vertical edge, level with the pins
-set select_x [expr {$select_x / [llength $select_nets] + [ord::microns_to_dbu $core_inset]}]
-set select_y [expr {$select_y / [llength $select_nets]}]
+# Just inside the hub's lower edge, above the pins
+set select_x [expr {$select_x / [llength $select_nets]}]
+set select_y [expr {$select_y / [llength $select_nets] + [ord::microns_to_dbu $core_inset]}]
 foreach inst $moved {
     $inst setLocation $select_x $select_y
     $inst setPlacementStatus PLACED

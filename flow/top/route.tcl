@@ -5,7 +5,7 @@
 
 set build $::env(TOP_BUILD)
 
-read_db $build/grt.odb
+read_db $build/repair.odb
 source flow/top/views.tcl
 
 # =============================================================================
@@ -21,21 +21,22 @@ puts "route: $violations violations after detailed routing, listed in $build/rou
 
 check_antennas -report_file $build/route_antennas.rpt
 
-write_db $build/route_unfilled.odb
-
-# =============================================================================
-# Filler cells
-# =============================================================================
-# Every implant in the rows needs fillers of its own flavor (DPL-0050): the
-# rows hold LVT cells, SLVT cells from repair and the RVT clock gates
-set fillers {}
-foreach cell $filler_cells {
-    foreach flavor {L SL R} {
-        lappend fillers [regsub {_L$} $cell "_$flavor"]
+# The clock stage names each trunk, tap and pad buffer after the net it
+# drives. Extraction then writes that net's inner nodes as pins of the
+# buffer, which the timer cannot find (STA-1652 on run 34's extraction), so
+# such instances are renamed here, ahead of every extraction.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename "${name}_cell"
+        incr renamed
     }
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
+puts "route: $renamed instances renamed apart from their nets"
 
+# Fillers come with the fix stage's route. Placed here, after the router
+# in the same session, they stopped the stage with an unknown command "db"
+# at the next line (run 34), which a new session did not repeat.
 write_db $build/route.odb

@@ -28,7 +28,6 @@ set tap_distance  25
 # Pins on M4 (vertical edges) and M5 (horizontal edges), 0.24 um deep
 set pin_depth     0.24
 set bus_pin_step  0.48
-set side_pin_step 0.192
 set scan_pin_step 2.4
 
 # Inputs with no input delay, bounded by set_max_delay in the functional
@@ -120,11 +119,6 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set estimate_iterations  3
 set grt_iterations       10
 
-# Repair on the global routes. In run 26 the estimate after its incremental
-# route stopped the stage (EST-0104, inconsistent parasitics state). On run
-# 34's global routes the same steps ran through in a session of their own
-# and took setup from -256.8 to -148.4 ps and hold from -37.9 to -16.0 ps.
-set repair_on_routes     1
 
 # Last detailed-routing round, counted from 0. The top's first routed pass
 # took 30 to 64 minutes a round on 8 threads (run 23b), so it stops after

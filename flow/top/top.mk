@@ -50,8 +50,9 @@ top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/top/balance.tc
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/scan.odb flow/top/route_view.tcl $(SLICE_ROUTE)
 top_grt_inputs       = flow/top/grt.tcl flow/top/reports.tcl flow/top/balance.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/cts.odb \
 	flow/top/route_view.tcl $(SLICE_ROUTE)
-top_route_inputs     = flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/grt.odb
-top_fix_inputs       = flow/top/extract.tcl flow/top/fix.tcl flow/top/reports.tcl flow/eco/route.tcl $(TOP_VIEWS) \
+top_repair_inputs    = flow/top/repair.tcl flow/top/reports.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/grt.odb
+top_route_inputs     = flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/repair.odb
+top_fix_inputs       = flow/top/extract.tcl flow/top/fix.tcl flow/top/fill.tcl flow/top/reports.tcl flow/eco/route.tcl $(TOP_VIEWS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/route.odb
 top_final_inputs     = flow/top/final.tcl flow/top/reports.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/fix.odb
@@ -72,7 +73,8 @@ top_ir_needs        = $(TOP_BUILD)/place.odb
 top_scan_needs      = $(TOP_BUILD)/place.odb
 top_cts_needs       = $(TOP_BUILD)/scan.odb $(SLICE_ROUTE)
 top_grt_needs       = $(TOP_BUILD)/cts.odb $(SLICE_ROUTE)
-top_route_needs     = $(TOP_BUILD)/grt.odb
+top_repair_needs    = $(TOP_BUILD)/grt.odb
+top_route_needs     = $(TOP_BUILD)/repair.odb
 top_fix_needs       = $(TOP_BUILD)/route.odb
 top_final_needs     = $(TOP_BUILD)/fix.odb
 top_gds_needs       = $(TOP_BUILD)/final.odb
@@ -97,7 +99,7 @@ $(SLICE_VIEWS)/%.inputs: top-force
 # Stages
 # -----------------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-pdn top-place top-ir check-floorplan-top slice-views top-force
-.PHONY: top-scan top-cts top-grt top-route top-fix top-final top-gds
+.PHONY: top-scan top-cts top-grt top-repair top-route top-fix top-final top-gds
 
 top-synth:     $(TOP_BUILD)/synth.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -106,6 +108,7 @@ top-place:     $(TOP_BUILD)/place.odb
 top-scan:      $(TOP_BUILD)/scan.odb
 top-cts:       $(TOP_BUILD)/cts.odb
 top-grt:       $(TOP_BUILD)/grt.odb
+top-repair:    $(TOP_BUILD)/repair.odb
 top-route:     $(TOP_BUILD)/route.odb
 top-fix:       $(TOP_BUILD)/fix.odb
 top-final:     $(TOP_BUILD)/final.odb
@@ -139,13 +142,18 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
 	$(call top_run,$(OPENROAD) flow/top/grt.tcl,$(TOP_BUILD)/grt.log)
 
+$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/repair.inputs
+	$(call top_run,$(OPENROAD) flow/top/repair.tcl,$(TOP_BUILD)/repair.log)
+
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call top_run,$(OPENROAD) flow/top/route.tcl,$(TOP_BUILD)/route.log)
 
-# Extraction in a session of its own, then repair and reroute on it
+# Extraction in a session of its own, then repair and reroute on it, then
+# fillers
 $(TOP_BUILD)/fix.odb: $(TOP_BUILD)/fix.inputs
 	$(call top_run,$(OPENROAD) flow/top/extract.tcl,$(TOP_BUILD)/extract.log)
 	$(call top_run,$(OPENROAD) flow/top/fix.tcl,$(TOP_BUILD)/fix.log)
+	$(call top_run,$(OPENROAD) flow/top/fill.tcl,$(TOP_BUILD)/fill.log)
 
 # The final stage writes the netlist, DEF, constraints and SPEF of each corner
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
