@@ -735,7 +735,11 @@ channel's left half with the edges of slices 2 and 4 (runs/top_run31.rst).
 The feed and copy B's outputs held the most guides there. On the guides of
 that route the detailed route read 56,040 and 32,609 violations after two
 rounds, so the top's global route keeps 15% of each layer back as the
-slice's does, and the copies are split by column (section 4.5).
+slice's does, and the copies are split by column (section 4.5). With the
+copies by column, the feed's column buffers, the risers of the left gather
+and the release cells in their strip, the same global route overflowed by
+106 in top run 36, 63 of it in the column channel between slices 2 and 3
+(runs/top_run32.rst).
 
 7.7 Route view of the slice
 ---------------------------

@@ -220,6 +220,20 @@ Run  Record                Stage   Parasitics  WNS      TNS       Hold    Overfl
 31b  top_run31             place   P           -95.1    -24,626   +8.6    --        --      127,785  39,732
 31b  top_run31             cts     G           -99.9    -12,863   -26.7   yes       --      128,953  44,098
 31b  top_run31             grt     G           -86.6    -18,935   -34.5   194       --      128,960  44,165
+32   top_run32             place   P           +0.6     0         +8.5    --        --      128,568  --
+32   top_run32             cts     G           -24.2    -24       -68.0   yes       --      130,003  49,641
+32   top_run32             grt     G           -166.6   -5,390    -126.5  2,598     --      130,018  49,791
+33   top_run32             place   P           +0.6     0         +8.5    --        --      128,548  --
+33   top_run32             cts     G           +13.1    0         -67.5   yes       --      130,061  50,618
+33   top_run32             grt     G           -210.6   -3,235    -120.2  1,093     --      130,074  50,747
+34   top_run32             place   P           -64.0    -2,225    +8.5    --        --      128,603  --
+34   top_run32             cts     G           +2.9     0         -44.6   yes       --      130,020  49,290
+34   top_run32             grt     G           -256.8   -4,155    -30.2   241       --      130,034  49,425
+34   top_run32             route   --          --       --        --      --        1,482   --       49,425
+36   top_run32             place   P           +22.2    0         +8.5    --        --      128,570  --
+36   top_run32             cts     G           +1.2     0         -39.2   yes       --      129,978  49,197
+36   top_run32             grt     G           -77.7    -302      -22.5   106       --      129,990  49,308
+36   top_run32             repair  G           -23.6    -43       -2.9    --        --      130,144  50,477
 ===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -309,3 +323,14 @@ and legalized the repaired placement with a site of padding on each side of
 every cell; trial 31b used two sites, under ``build/wcb_top_b``
 (``runs/top_run31.rst``). Run 31's route row counts the router's violations
 after its second round, where it was stopped.
+
+Runs 32 to 36 keep 15% of each layer back in the global route
+(``runs/top_run32.rst``). Run 32 holds IN1 in one copy for each slice column
+and the release read pointer in eight copies, run 33 adds the feed's column
+buffers (under ``build/wcb_top_b``), and run 34 the risers of the left
+gather and the release cells lifted into their strip. Run 34's route row
+counts the router's violations after its fifth round. Run 35 stopped in its
+global route stage with EST-0104 after repair on the routes, which now runs
+as a stage of its own. Run 36 moves the inbound control pins to the hub's
+lower edge and lifts the read pointer's copies too; its repair row gives the
+figures after that stage.

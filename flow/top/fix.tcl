@@ -90,7 +90,14 @@ foreach inst $changed {
 }
 puts "fix: [llength $changed] cells added or resized, [dict size $reroute] nets changed or in violations"
 destroy_wires [dict keys $reroute]
-global_route -end_incremental -allow_congestion
+
+# With the slices on their own abstract the router sees half of M6 over
+# them (section 7.7 of the specification). On run 34's routed database the
+# incremental route of the fix's 4,723 nets was still in its maze rounds
+# after 45 minutes with the default 50 rounds and after 20 with 3. The
+# fix's nets are therefore routed globally without capacity limits, and
+# the detailed router places them among the wires that stay.
+global_route -end_incremental -infinite_cap
 
 # =============================================================================
 # Detailed route

@@ -36,28 +36,26 @@ kit update, and `scripts/kit_update.py` measured its wire capacitance at
 21.3 ps of setup on that database (+31.8 to +10.5 ps). The project's scan
 shift, four-state simulation, SLVT share and utilization checks pass on it.
 
-The top's last routed database is still run 25's (`runs/top_run25.rst`),
-with 33,634 router violations. Since then, the global router's halving of
-M6 over the slices was traced to its transition-layer rule
-(`runs/top_m6_capacity.rst`), and full global routes run on a copy of the
-slice abstract without its M5 obstruction. IN1 is held in three copies by
-slice group, reviewed first (rows R26 to R34 of the design review) and
-tested by a directed run of IN1 stalls. Top run 30 (`runs/top_run30.rst`)
-brought the global-route overflow from 2,181 (run 29) to 164, but its
-detailed route stalled at about 72,000 violations from its second round.
-Top run 31 (`runs/top_run31.rst`) fed the channels' edge rails, which took
-the flow's worst VSS drop from 4.73% to 1.84% (estimate), and spread the
-densest rows, which left the router's count where it was (74,051 after the
-second round). Routed globally with the 15% of each layer that the slice's
-flow keeps back, the top overflows by 9,967 within the gather channel's
-left half and the slice edges beside it: the top's global route counts
-every track and so hides a real shortage there. A detailed route on the
-guides of that adjusted route halved the router's count (32,609 after its
-second round), and the flow's global route now keeps the 15% back; the plan
-must still take wires out of that area before the top can route. The global placer's
-routability rounds diverged in every trial with the copies, so the top is
-placed timing-driven only. The top's own cell count (29,197 at synthesis,
-44,056 after the clock tree) is far above the 18,000 of the requirements.
+The top is not signed off and has no final database. Its global route now
+keeps 15% of each layer back, as the slice's does, which showed a real
+shortage that the earlier routes hid: 9,967 overflow on run 31's tree, in
+the gather channel's left half. The guides there belonged mostly to the
+feed of IN1's copies and to copy B's outputs, which ran along the channel to
+both slice columns. IN1 is now held in one copy for each slice column, the
+release buffer's read pointer in eight copies (both reviewed first, rows R35
+to R43 of the design review, and covered by the extended `steer` run), and
+the flow buffers the feed in the column channel, raises the gather of
+slices 0 and 1 over its slices to the upper strip, keeps the release cells
+in their strip and puts the inbound control pins on the hub's lower edge
+(`runs/top_run32.rst`). The overflow fell to 2,598, 1,093, 241 and 106 over
+runs 32 to 36, and run 34's detailed route ended its fifth round at 1,482
+violations (34,812 after the first), 84% of them in the gather channel's
+right half. Repair on the global routes runs as a stage of its own (run
+36: setup -23.6 ps, hold -2.9 ps, core skew 84.7 and 86.9 ps). The fix
+stage after the route (repair on the extracted routes, then a route of the
+changed nets) has not yet run through on the top. The top's own cell count
+(32,958 at synthesis, about 50,500 after repair) is far above the 18,000 of
+the requirements.
 
 The kit update is scripted (`scripts/kit_update.py`, with a test of broken
 inputs in CI). The slice's ECO (`make slice-kit-eco`, `runs/slice_eco2.rst`,
@@ -105,13 +103,13 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Slice after the clock tree | no negative slack | -5.1 ps setup on global-route parasitics after the tree's repair, +3.3 ps after the repair at SS on the global routes, no overflow | slice run 30, `runs/slice_run30.rst` |
 | Slice routing | no DRC error | 0 detailed-route violations after the route stage and after the fix stage; `signoff` routing, LVS and DRC passed | slice run 30, `runs/slice_run30.rst`, commit de0aee4 |
 | Slice timing, routed | no negative slack, 25 ps of setup kept for the kit update | +31.8 ps setup at SS and +8.7 ps hold at FF on the extraction (flow report); `signoff` +32.8 ps and +8.5 ps, clocks and electrical passed in both modes; with the kit update's wire capacitance +10.5 ps (21.3 ps lost, `make kit-timing-slice`) | slice run 30, `runs/slice_run30.rst`, commit de0aee4 |
-| Top's own size | about 18,000 cells | 29,197 cells at synthesis with IN1 in three copies (counts 13,861), 39,681 placed with 11,591 repair buffers, 44,032 after the clock tree and its repair (see `signoff/pending`); run 25: 36,122 placed | top run 30, `runs/top_run30.rst` |
-| Top setup at placement | within about 5% of the period (-59 ps) | -63.2 ps on 621 release outputs, hold +8.5 ps (ideal clocks); run 25: +28.2 ps | top run 30, `runs/top_run30.rst` |
+| Top's own size | about 18,000 cells | 32,958 cells and 8,708 flops at synthesis with IN1 in six copies and the read pointer in eight (run 30, three copies: 29,197), 49,197 after the clock tree and its repair, 50,477 after repair on the global routes (see `signoff/pending`) | top runs 32 and 36, `runs/top_run32.rst`, commit 2711b94 |
+| Top setup at placement | within about 5% of the period (-59 ps) | +22.2 ps, hold +8.5 ps (ideal clocks); run 31: -56.4 ps on the release outputs | top run 36, `runs/top_run32.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r, and on slice run 27's final netlist alone (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 31 (one site of padding in legalization): setup -95.1 ps and hold -54.4 ps after the clock stage's repair; on the global routes 214 overflow, setup -65.0 ps and hold -41.5 ps after the balance; detailed route 96,722 and 74,051 violations after rounds 0 and 1, stopped; with the slice's 15% layer adjustment the same tree overflows by 9,967, and a detailed route on those guides reads 56,040 and 32,609 violations after rounds 0 and 1 (diagnostic; the flow's grt stage now keeps 15% back, not yet run whole). run 30 (IN1 in three copies, global routes on the route view of the slice): setup -44.2 ps and hold -37.7 ps after the clock stage's repair; on the global routes 164 overflow (M6 resources 4.62 M against 2.52 M in run 29), setup -81.0 ps and hold -62.9 ps after the balance; detailed route not ended when recorded. run 25: setup -16.2 ps and hold -22.9 ps after the clock stage's repair (three-round estimate); on the global routes of ten rip-up rounds 1,383 overflow (M6 645), setup -135.0 ps and hold -37.1 ps at FF after the balance, with no repair on the routes; detailed route: 65,087, 46,906, 46,847, 36,128 and 33,634 violations after rounds 0 to 4; extracted: core setup -291.9 ps, `scan_en` bound -1,644 ps, hold -59.0 ps at FF. Run 26 (global route only): 985 overflow, setup -200.7 ps and hold -129.2 ps before the balance; run 27: 3,463 overflow, setup -354.3 ps, hold -24.7 ps; run 28: 4,733 overflow, setup -253.7 ps, hold -151.3 ps (both after the balance); run 29: 2,181 overflow, setup -150.5 ps, hold -72.8 ps | top runs 25 to 31, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst`, `runs/top_run26.rst`, `runs/top_run27.rst`, `runs/top_run28.rst`, `runs/top_run29.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 36: setup +1.2 ps after the clock stage's repair; on the global routes with 15% of each layer kept back 106 overflow (63 in the column channel between slices 2 and 3), setup -77.7 ps and hold -22.5 ps after the balance, -23.6 ps and -2.9 ps after repair on the routes. Run 34 (before the pin move and the repair stage): 241 overflow, detailed route 34,812, 13,093, 12,507, 3,002 and 1,482 violations after rounds 0 to 4 (1,243 in the gather channel, 164 at the notch's inner corner); extracted: setup -294.6 ps on the release outputs that its placement left in the gather channel, hold -83.6 ps. Run 31 with every track counted: detailed route 96,722 and 74,051 after rounds 0 and 1 | top runs 31 to 36, `runs/top_run32.rst`, `runs/top_run31.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | run 31's grid (no halo around the slices) on run 30's placement flow, own grid analysis at TT with 233 mW assumed: 2.67% VDD at IN0's clock gates before the tree, 1.84% VSS (estimate); on run 31's clock tree 2.54% VDD and 2.32% VSS at slice centres, where the analysis lumps each slice's current (estimate); run 30, own grid analysis at TT with 233 mW assumed: 2.67% VDD, 4.73% VSS against the notch's edge (estimate); run 25: own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top runs 31, 30 and 25, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 30: passed in both modes at SS and FF (setup +32.8 ps, hold +8.5 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 30, top run 25, `signoff` (slack), commits de0aee4 and 7de746b |
-| Core skew across the hierarchy | at most 100 ps | run 25: 118.0 ps after the clock stage's repair (three-round estimate), 120.9 ps on the global routes, 65.7 ps at SS and 78.8 ps at FF after the balance on those routes; 69.6 ps at SS and 98.3 ps at FF on the extracted detailed routes (flow report), with the slice's model from its global routes (estimate); flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed). Run 26: 117.0 ps after the clock stage (estimate), 198.0 ps at SS on the global routes after the balance; run 27: 57.5 ps at SS and 65.8 ps at FF there; run 28: 223.8 ps at SS; run 29: 78.3 ps at SS and 99.9 ps at FF there; run 30: 73.6 ps at SS and 75.9 ps at FF there | top runs 25 to 30, `runs/top_run25.rst`, `runs/top_run26.rst` |
+| Core skew across the hierarchy | at most 100 ps | run 36: 84.7 ps at SS and 86.9 ps at FF on the global routes after the balance; run 34 extracted after its detailed route: 110.1 ps at SS and 113.1 ps at FF (flow report); run 25 flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed) | top runs 36, 34 and 25, `runs/top_run32.rst`, `runs/top_run25.rst` |
 | Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 5: no banned instance (own check; 2,219 in the frozen database), 3,021 cells added, 0 removed, 2,279 resized, 2,983 moved, 28,555 nets rerouted, pins, pin order, outline and logic unchanged; setup +6.9 ps and hold +7.3 ps on the updated extraction rules, **SIGNOFF PASS** (30 checks); SLVT 1.6%, scan shift and four-state passed, utilization 53.04% (own check, missed) | slice ECO 5, `runs/slice_eco2.rst`, `signoff` on `signoff/wcb_slice_eco.toml`, commit 96a74cb |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 30: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 30, top run 25, `signoff`, commits de0aee4, 7de746b and d6ddbe4 |
 
@@ -128,7 +126,7 @@ at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make model` | Both Murphi models (outside CI) |
 | `make slice` | The slice flow to GDS, stage by stage, into `build/wcb_slice` (synthesis, floorplan, grid, placement, scan, clock tree, global route, repair on global routes at SS and then at FF, detailed route, threshold-voltage swaps on the routed database, the fix stage (hold buffers at FF, upsized slew drivers and a new route on the guides), extraction, stream) |
-| `make top` | The top flow to GDS, stage by stage, into `build/wcb_top` (synthesis, floorplan, grid, placement, scan, clock tree, global route, detailed route, extraction, stream with the slice's GDS merged); it needs the slice's GDS and its views (`make -f flow/Makefile slice-views`) |
+| `make top` | The top flow to GDS, stage by stage, into `build/wcb_top` (synthesis, floorplan, grid, placement, scan, clock tree, global route with the clock balance, repair on the global routes, detailed route, the fix stage (repair on the extracted routes, a route of the changed nets, fillers), extraction, stream with the slice's GDS merged); it needs the slice's GDS and its views (`make -f flow/Makefile slice-views`) |
 | `make slice-kit-eco` | The kit update's copies (`make kit-update`) and the slice's ECO on its frozen database, into `build/wcb_slice_eco` (replacement, repair, route; repair on its own extracted routes and a second route; extraction, setup trim, stream) |
 | `make slice-eco-checks` | The project's own checks on the slice's ECO database: no banned instance, design figures, scan shift and four-state |
 | `make handoff` | The hand-off views of each state into `build/handoff` (GDS, netlist, SPEF per corner, the slice's LEF and Liberty per corner, SDC per mode); it stops at the top, which is not routed |
