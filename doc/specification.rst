@@ -597,7 +597,9 @@ Gather channel   340 to 665  206 to 216  IN1 copies B0 and B1, arbiter, grant
                                          flops, the gathers of slices 2, 4, 6
                                          and of slices 3, 5, 7
 Lower channel    340 to 665  100 to 110  IN1 copies C0 and C1
-Release strip    340 to 665  312 to 337  release buffer, the join of the gathers
+Release strip    340 to 665  312 to 337  release buffer, the join of the gathers,
+                                         a buffer of each output of the gathers
+                                         of the right half's columns
 Upper strip      0 to 330    312 to 337  a buffer of each output of the gather
                                          of slices 0 and 1
 Crossing strip   330 to 340  216 to 312  a buffer of each feed bit
@@ -625,9 +627,13 @@ The 8-to-1 gather is built as one AND-OR gather for each slice column
 slices of one column only, and one wire per bit leaves each column. The joins
 stand beside the slot flops that they load, in the release strip, so that no
 gather output runs along the gather channel beside the inbound broadcast.
-Each output of the gather of slices 0 and 1 rises over its slice on M7 to a
-buffer in the upper strip above slices 0 and 1, and runs along the upper
-strip to its join. The slot flops and the output multiplexers of the
+Each output of a column's gather rises over the column's upper slice on M7
+to a buffer in the strip above it (the upper strip above slices 0 and 1,
+the release strip above the right half's columns), and runs along the strip
+to its join. Without those buffers on the right half's gathers, the
+electrical repair split their outputs in the column channel between slices
+2 and 3, the only rows beside their path, where 612 repair buffers stood in
+trial 37x and the global route overflowed. The slot flops and the output multiplexers of the
 release buffer stand in the release strip, below their pins.
 
 7.4 Pins
@@ -739,7 +745,9 @@ slice's does, and the copies are split by column (section 4.5). With the
 copies by column, the feed's column buffers, the risers of the left gather
 and the release cells in their strip, the same global route overflowed by
 106 in top run 36, 63 of it in the column channel between slices 2 and 3
-(runs/top_run32.rst).
+(runs/top_run32.rst). With risers on the outputs of every column's gather
+(section 7.3), top run 37's global route had no overflow
+(runs/top_run37.rst).
 
 7.7 Route view of the slice
 ---------------------------

@@ -234,6 +234,11 @@ Run  Record                Stage   Parasitics  WNS      TNS       Hold    Overfl
 36   top_run32             cts     G           +1.2     0         -39.2   yes       --      129,978  49,197
 36   top_run32             grt     G           -77.7    -302      -22.5   106       --      129,990  49,308
 36   top_run32             repair  G           -23.6    -43       -2.9    --        --      130,144  50,477
+37   top_run37             place   P           +22.2    0         --      --        --      128,325  --
+37   top_run37             cts     G           +2.4     0         -35.5   yes       --      129,735  48,446
+37   top_run37             grt     G           -124.5   -542      -21.7   0         --      129,748  48,573
+37   top_run37             repair  G           -16.8    -23       +2.3    --        --      129,828  49,188
+37   top_run37             route   --          --       --        --      --        1,370   --       49,188
 ===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -334,3 +339,11 @@ global route stage with EST-0104 after repair on the routes, which now runs
 as a stage of its own. Run 36 moves the inbound control pins to the hub's
 lower edge and lifts the read pointer's copies too; its repair row gives the
 figures after that stage.
+
+Run 37 is the flow from synthesis on a new machine, on the views of the
+rebuilt slice (``runs/top_run37.rst``). The repair and fix stages build the
+global router's grid on the route view, and the outputs of the right
+half's gathers get risers in the release strip. Its global route is the
+first of the top without overflow, and its route row counts the router's
+violations after its fifth round. Trial 37x, on slice models from the
+slice's global routes, has no row.

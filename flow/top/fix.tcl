@@ -11,6 +11,7 @@ set build $::env(TOP_BUILD)
 read_db $build/route.odb
 source flow/top/views.tcl
 source flow/top/reports.tcl
+source flow/top/route_view.tcl
 source flow/eco/route.tcl
 foreach corner $top_corners {
     read_spef -corner $corner $build/route.spef
@@ -57,6 +58,19 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The incremental router builds its grid when the session opens, and counts
+# every routed net's wires as used tracks. On the slice abstract it has half
+# of M6 over each slice, where the detailed router laid its wires on guides
+# of the route view with M6 whole; on run 34's routed database the
+# incremental route was still in its maze rounds after 45 minutes (50
+# rounds), 20 minutes (3 rounds) and 15 minutes (without capacity limits
+# given at its end alone). The grid is built on the route view instead, and
+# with every track counted, since the wires that it counts are laid and
+# only the fix's nets are routed on it. The slices go back to their own
+# abstract after the incremental route, since a swap inside it marks every
+# slice net for rerouting.
+swap_to_route_view
+set_global_routing_layer_adjustment [join $signal_layers -] 0.0
 global_route -start_incremental
 repair_design -slew_margin 10
 # Buffer removal would join the two sides of a feed crossing again
@@ -91,13 +105,8 @@ foreach inst $changed {
 puts "fix: [llength $changed] cells added or resized, [dict size $reroute] nets changed or in violations"
 destroy_wires [dict keys $reroute]
 
-# With the slices on their own abstract the router sees half of M6 over
-# them (section 7.7 of the specification). On run 34's routed database the
-# incremental route of the fix's 4,723 nets was still in its maze rounds
-# after 45 minutes with the default 50 rounds and after 20 with 3. The
-# fix's nets are therefore routed globally without capacity limits, and
-# the detailed router places them among the wires that stay.
-global_route -end_incremental -infinite_cap
+global_route -end_incremental -allow_congestion -congestion_report_file $build/fix_congestion.rpt
+swap_slices $::route_master_name wcb_slice
 
 # =============================================================================
 # Detailed route

@@ -27,7 +27,6 @@ set_propagated_clock [all_clocks]
 # its detailed route stood at 96,722 and 74,051 violations after two rounds;
 # on the same tree with 15% kept back the global route reported 9,967 and
 # the detailed route on its guides 56,040 and 32,609 (runs/top_run31.rst).
-set grt_adjustment 0.15
 swap_to_route_view
 set_global_routing_layer_adjustment [join $signal_layers -] $grt_adjustment
 global_route -congestion_iterations $grt_iterations -allow_congestion \

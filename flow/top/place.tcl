@@ -260,21 +260,27 @@ if {$moved_joins < 616} {
 puts "gather joins: $moved_joins gates and [expr {[dict size $join_slots] - $moved_joins}] buffers moved to the slots"
 
 # -----------------------------------------------------------------------------
-# Risers of the left gather
+# Risers of the gathers
 # -----------------------------------------------------------------------------
-# Each output of the gather of slices 0 and 1 goes straight up over its
-# slice on M7 to a buffer in the strip above slices 0 and 1, and runs along
-# the upper strip to its join. In run 32 these 621 wires crossed into the
-# right half at the hub's height and ran along the gather channel, whose
-# left half overflowed. The placer's buffers on them are removed first.
-proc gather_left_outputs {} {
+# Each output of a column's gather goes straight up over the column's upper
+# slice on M7 to a buffer in the strip above it, and runs along the strip to
+# its join. In run 32 the 621 outputs of the gather of slices 0 and 1
+# crossed into the right half at the hub's height and ran along the gather
+# channel, whose left half overflowed. The outputs of the other two gathers
+# went to their joins without risers until trial 37x: there the electrical
+# repair split them, and of the 898 repair buffers that it left in the
+# column channel between slices 2 and 3, 612 were on those outputs and 277
+# on the feed; the channel's upper half (x = 480 to 520 um, y = 260 to 300
+# um) held 143 of the 157 overflow in the global route's congestion report.
+# The placer's buffers on the outputs are removed first.
+proc gather_outputs {unit} {
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match {u_release.u_gather_left/*} [$inst getName]]} continue
+        if {![string match "u_release.u_gather_$unit/*" [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal] && ![string match {u_release.u_gather_left/*} [[$load getInst] getName]]} {
+                if {[$load isInputSignal] && ![string match "u_release.u_gather_$unit/*" [[$load getInst] getName]]} {
                     dict set nets [[$iterm getNet] getName] [$iterm getNet]
                 }
             }
@@ -283,53 +289,57 @@ proc gather_left_outputs {} {
     return [dict values $nets]
 }
 
-set riser_buffers [dict create]
-foreach net [gather_left_outputs] {
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach load [$current getITerms] {
-            set inst [$load getInst]
-            if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [string match place* [$inst getName]]} {
-                dict set riser_buffers [$inst getName] [get_cells [$inst getName]]
-                lappend queue [[$inst findITerm Y] getNet]
+set risers 0
+foreach unit {left middle right} {
+    set riser_buffers [dict create]
+    foreach net [gather_outputs $unit] {
+        set queue [list $net]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            foreach load [$current getITerms] {
+                set inst [$load getInst]
+                if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [string match place* [$inst getName]]} {
+                    dict set riser_buffers [$inst getName] [get_cells [$inst getName]]
+                    lappend queue [[$inst findITerm Y] getNet]
+                }
             }
         }
     }
-}
-if {[dict size $riser_buffers]} {
-    remove_buffers {*}[dict values $riser_buffers]
-}
+    if {[dict size $riser_buffers]} {
+        remove_buffers {*}[dict values $riser_buffers]
+    }
 
-set risers 0
-foreach net [gather_left_outputs] {
-    set driver [[$net getFirstOutput] getInst]
-    set loads {}
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [string match {u_release.gathered*} [[$load getInst] getName]]} {
-            lappend loads $load
+    set unit_risers 0
+    foreach net [gather_outputs $unit] {
+        set driver [[$net getFirstOutput] getInst]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [string match {u_release.gathered*} [[$load getInst] getName]]} {
+                lappend loads $load
+            }
         }
-    }
-    if {![llength $loads]} continue
+        if {![llength $loads]} continue
 
-    set name   gather_riser_$risers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $crossing_buffer] $name]
-    set output [odb::dbNet_create $block $name]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach load $loads {
-        $load disconnect
-        $load connect $output
+        set name   gather_riser_$risers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $crossing_buffer] $name]
+        set output [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach load $loads {
+            $load disconnect
+            $load connect $output
+        }
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $strip_low
+        $buffer setPlacementStatus PLACED
+        incr risers
+        incr unit_risers
     }
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $strip_low
-    $buffer setPlacementStatus PLACED
-    incr risers
+    if {$unit_risers < 600} {
+        utl::error FLW 54 "$unit_risers outputs of the $unit gather reach the joins, fewer than 600"
+    }
+    puts "$unit gather: [dict size $riser_buffers] placement buffers removed, $unit_risers risers in the strip above its column"
 }
-if {$risers < 600} {
-    utl::error FLW 54 "$risers outputs of the left gather reach the joins, fewer than 600"
-}
-puts "left gather: [dict size $riser_buffers] placement buffers removed, $risers risers in the strip above slices 0 and 1"
 
 # -----------------------------------------------------------------------------
 # Copies of IN1 beside their slices

@@ -119,6 +119,11 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set estimate_iterations  3
 set grt_iterations       10
 
+# Share of each routing layer that the global routes keep back for the
+# detailed router, as in the slice's flow. Every session that routes the
+# top globally, incremental ones included, builds its grid with it.
+set grt_adjustment       0.15
+
 
 # Last detailed-routing round, counted from 0. The top's first routed pass
 # took 30 to 64 minutes a round on 8 threads (run 23b), so it stops after

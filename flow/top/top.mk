@@ -50,10 +50,11 @@ top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/top/balance.tc
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/scan.odb flow/top/route_view.tcl $(SLICE_ROUTE)
 top_grt_inputs       = flow/top/grt.tcl flow/top/reports.tcl flow/top/balance.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/cts.odb \
 	flow/top/route_view.tcl $(SLICE_ROUTE)
-top_repair_inputs    = flow/top/repair.tcl flow/top/reports.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/grt.odb
+top_repair_inputs    = flow/top/repair.tcl flow/top/reports.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/grt.odb \
+	flow/top/route_view.tcl $(SLICE_ROUTE)
 top_route_inputs     = flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/repair.odb
 top_fix_inputs       = flow/top/extract.tcl flow/top/fix.tcl flow/top/fill.tcl flow/top/reports.tcl flow/eco/route.tcl $(TOP_VIEWS) \
-	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/route.odb
+	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/route.odb flow/top/route_view.tcl $(SLICE_ROUTE)
 top_final_inputs     = flow/top/final.tcl flow/top/reports.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/fix.odb
 top_gds_inputs       = $(TOP_BUILD)/final.def $(SLICE_GDS)
@@ -73,9 +74,9 @@ top_ir_needs        = $(TOP_BUILD)/place.odb
 top_scan_needs      = $(TOP_BUILD)/place.odb
 top_cts_needs       = $(TOP_BUILD)/scan.odb $(SLICE_ROUTE)
 top_grt_needs       = $(TOP_BUILD)/cts.odb $(SLICE_ROUTE)
-top_repair_needs    = $(TOP_BUILD)/grt.odb
+top_repair_needs    = $(TOP_BUILD)/grt.odb $(SLICE_ROUTE)
 top_route_needs     = $(TOP_BUILD)/repair.odb
-top_fix_needs       = $(TOP_BUILD)/route.odb
+top_fix_needs       = $(TOP_BUILD)/route.odb $(SLICE_ROUTE)
 top_final_needs     = $(TOP_BUILD)/fix.odb
 top_gds_needs       = $(TOP_BUILD)/final.odb
 

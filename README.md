@@ -15,12 +15,12 @@ The routed slice (run 30): eight data SRAMs along the bus edge with their
 pin channels, the two mask copies at the far edge behind data SRAMs 0 and
 7, flops in dark blue and logic in light blue.
 
-![Top after its clock tree](runs/wcb_top_place.png)
+![Top after its detailed route](runs/wcb_top_route.png)
 
-The top of run 30 after its clock tree: the eight slices, the notch at the
-lower left, the hub between the notch and the upper slice row, the gather
-channel between the right-hand rows, the lower channel and the release strip
-along the upper edge.
+The top of run 37 after its detailed route (1,370 violations left), cells
+only: the eight slices, the notch at the lower left, the hub between the
+notch and the upper slice row, the gather channel between the right-hand
+rows, the lower channel and the release strip along the upper edge.
 
 ## Status
 
@@ -36,26 +36,26 @@ kit update, and `scripts/kit_update.py` measured its wire capacitance at
 21.3 ps of setup on that database (+31.8 to +10.5 ps). The project's scan
 shift, four-state simulation, SLVT share and utilization checks pass on it.
 
-The top is not signed off and has no final database. Its global route now
-keeps 15% of each layer back, as the slice's does, which showed a real
-shortage that the earlier routes hid: 9,967 overflow on run 31's tree, in
-the gather channel's left half. The guides there belonged mostly to the
-feed of IN1's copies and to copy B's outputs, which ran along the channel to
-both slice columns. IN1 is now held in one copy for each slice column, the
-release buffer's read pointer in eight copies (both reviewed first, rows R35
-to R43 of the design review, and covered by the extended `steer` run), and
-the flow buffers the feed in the column channel, raises the gather of
-slices 0 and 1 over its slices to the upper strip, keeps the release cells
-in their strip and puts the inbound control pins on the hub's lower edge
-(`runs/top_run32.rst`). The overflow fell to 2,598, 1,093, 241 and 106 over
-runs 32 to 36, and run 34's detailed route ended its fifth round at 1,482
-violations (34,812 after the first), 84% of them in the gather channel's
-right half. Repair on the global routes runs as a stage of its own (run
-36: setup -23.6 ps, hold -2.9 ps, core skew 84.7 and 86.9 ps). The fix
-stage after the route (repair on the extracted routes, then a route of the
-changed nets) has not yet run through on the top. The top's own cell count
-(32,958 at synthesis, about 50,500 after repair) is far above the 18,000 of
-the requirements.
+The top is not signed off and has no final database. Its global route keeps
+15% of each layer back, as the slice's does. IN1 is held in one copy for
+each slice column and the release buffer's read pointer in eight copies
+(reviewed first, rows R35 to R43 of the design review, and covered by the
+extended `steer` run); the flow buffers the feed in the column channel,
+raises the outputs of every column's gather over its upper slice to a
+buffer in the strip above it, keeps the release cells in their strip and
+puts the inbound control pins on the hub's lower edge. The repair and fix
+stages build the global router's grid on the slice's route view, as the
+global route does. Top run 37 (`runs/top_run37.rst`) is the first global
+route of the top without overflow; its detailed route ended its fifth round
+at 1,370 violations (39,711 after the first), along the bus edges of the
+upper slice row. On its extraction before the fix stage, setup read -69.5
+ps on the release buffer's slot flops, hold -20.1 ps and the core skew
+across the hierarchy 104.4 and 115.4 ps. The fix stage (repair on the
+extracted routes, then a route of the changed nets) now runs through its
+incremental global route; on run 34's database it had stayed in maze
+routing for up to 45 minutes. The top's own cell count (32,958 at
+synthesis, about 49,200 after repair on the global routes) is far above the
+18,000 of the requirements.
 
 The kit update is scripted (`scripts/kit_update.py`, with a test of broken
 inputs in CI). The slice's ECO (`make slice-kit-eco`, `runs/slice_eco2.rst`,
@@ -104,12 +104,12 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Slice routing | no DRC error | 0 detailed-route violations after the route stage and after the fix stage; `signoff` routing, LVS and DRC passed | slice run 30, `runs/slice_run30.rst`, commit de0aee4 |
 | Slice timing, routed | no negative slack, 25 ps of setup kept for the kit update | +31.8 ps setup at SS and +8.7 ps hold at FF on the extraction (flow report); `signoff` +32.8 ps and +8.5 ps, clocks and electrical passed in both modes; with the kit update's wire capacitance +10.5 ps (21.3 ps lost, `make kit-timing-slice`) | slice run 30, `runs/slice_run30.rst`, commit de0aee4 |
 | Top's own size | about 18,000 cells | 32,958 cells and 8,708 flops at synthesis with IN1 in six copies and the read pointer in eight (run 30, three copies: 29,197), 49,197 after the clock tree and its repair, 50,477 after repair on the global routes (see `signoff/pending`) | top runs 32 and 36, `runs/top_run32.rst`, commit 2711b94 |
-| Top setup at placement | within about 5% of the period (-59 ps) | +22.2 ps, hold +8.5 ps (ideal clocks); run 31: -56.4 ps on the release outputs | top run 36, `runs/top_run32.rst` |
+| Top setup at placement | within about 5% of the period (-59 ps) | +22.2 ps after placement repair (ideal clocks); run 31: -56.4 ps on the release outputs | top run 37, `runs/top_run37.rst` (run 36: +22.2 ps) |
 | Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r, and on slice run 27's final netlist alone (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 36: setup +1.2 ps after the clock stage's repair; on the global routes with 15% of each layer kept back 106 overflow (63 in the column channel between slices 2 and 3), setup -77.7 ps and hold -22.5 ps after the balance, -23.6 ps and -2.9 ps after repair on the routes. Run 34 (before the pin move and the repair stage): 241 overflow, detailed route 34,812, 13,093, 12,507, 3,002 and 1,482 violations after rounds 0 to 4 (1,243 in the gather channel, 164 at the notch's inner corner); extracted: setup -294.6 ps on the release outputs that its placement left in the gather channel, hold -83.6 ps. Run 31 with every track counted: detailed route 96,722 and 74,051 after rounds 0 and 1 | top runs 31 to 36, `runs/top_run32.rst`, `runs/top_run31.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 37: setup +2.4 ps after the clock stage's repair; global route with 15% of each layer kept back: no overflow, setup -124.5 ps and hold -21.7 ps after the balance, -16.8 ps (two scan-in paths of chains 0 and 1) and +2.3 ps after repair on the routes; detailed route 39,711, 15,307, 13,545, 3,174 and 1,370 violations after rounds 0 to 4, along the bus edges of the upper slice row; extracted before the fix stage: setup -69.5 ps, hold -20.1 ps. Run 36: overflow 106; run 34: detailed route 1,482 after round 4; run 31 with every track counted: 96,722 and 74,051 after rounds 0 and 1 | top runs 37, 36, 34 and 31, `runs/top_run37.rst`, `runs/top_run32.rst`, `runs/top_run31.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | run 31's grid (no halo around the slices) on run 30's placement flow, own grid analysis at TT with 233 mW assumed: 2.67% VDD at IN0's clock gates before the tree, 1.84% VSS (estimate); on run 31's clock tree 2.54% VDD and 2.32% VSS at slice centres, where the analysis lumps each slice's current (estimate); run 30, own grid analysis at TT with 233 mW assumed: 2.67% VDD, 4.73% VSS against the notch's edge (estimate); run 25: own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top runs 31, 30 and 25, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 30: passed in both modes at SS and FF (setup +32.8 ps, hold +8.5 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 30, top run 25, `signoff` (slack), commits de0aee4 and 7de746b |
-| Core skew across the hierarchy | at most 100 ps | run 36: 84.7 ps at SS and 86.9 ps at FF on the global routes after the balance; run 34 extracted after its detailed route: 110.1 ps at SS and 113.1 ps at FF (flow report); run 25 flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed) | top runs 36, 34 and 25, `runs/top_run32.rst`, `runs/top_run25.rst` |
+| Core skew across the hierarchy | at most 100 ps | run 37: 73.9 ps at SS and 84.9 ps at FF on the global routes after the balance, 104.4 ps and 115.4 ps on the extraction after the detailed route (flow report, missed); run 25 flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed) | top runs 37 and 25, `runs/top_run37.rst`, `runs/top_run25.rst` |
 | Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 5: no banned instance (own check; 2,219 in the frozen database), 3,021 cells added, 0 removed, 2,279 resized, 2,983 moved, 28,555 nets rerouted, pins, pin order, outline and logic unchanged; setup +6.9 ps and hold +7.3 ps on the updated extraction rules, **SIGNOFF PASS** (30 checks); SLVT 1.6%, scan shift and four-state passed, utilization 53.04% (own check, missed) | slice ECO 5, `runs/slice_eco2.rst`, `signoff` on `signoff/wcb_slice_eco.toml`, commit 96a74cb |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 30: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 30, top run 25, `signoff`, commits de0aee4, 7de746b and d6ddbe4 |
 
