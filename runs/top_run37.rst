@@ -135,13 +135,24 @@ Fix stage of run 37: 607 nets in the router's violations; repair on the
 extracted routes inserted 366 buffers for slew, resized 55 cells for setup
 (estimated +16.9 ps, on wire-load estimates for the new nets) and inserted
 1,329 hold buffers (hold +10.0 ps estimated); 1,781 cells added or resized
-and 12,689 nets to reroute. Its detailed route was running when this
-record was written; its result is in ``runs/runs.rst`` if it landed.
+and 12,689 nets to reroute, whose wires were removed while the others
+stayed. Its detailed route stopped twice on a pin without access point
+(DRT-1231, the scan enable pins of ``u_inbound.u_in1_a0.data[332]`` and
+``u_inbound.u_in1_b1.data[432]``, each after about eight minutes of its
+first round); each time the pin's net lost its wires and the route began
+again. The third attempt read 99,595 violations after its first round and
+69,388 after its second, against 39,711 and 15,307 for the whole route of
+the route stage, and was stopped with the session. Rerouting a quarter of
+the nets among the wires that stay does not converge here, as slice run
+26 had shown on the slice (710 violations that later rounds did not
+reach, where the whole route left 2); the slice's fix stage therefore
+routes every net again. The top's fix stage needs the same, or far fewer
+changed nets: 1,329 of its 1,781 changed cells are hold buffers.
 
 4 Not done
 ==========
 
-No final database of the top, no sign-off run and no own check on run 37
-when this record was written. The core skew across the hierarchy on the
+No final database of the top, no sign-off run and no own check on run 37:
+its fix stage did not end. The core skew across the hierarchy on the
 extraction (104.4 and 115.4 ps) is over the 100 ps target before the fix
 stage.

@@ -52,8 +52,10 @@ upper slice row. On its extraction before the fix stage, setup read -69.5
 ps on the release buffer's slot flops, hold -20.1 ps and the core skew
 across the hierarchy 104.4 and 115.4 ps. The fix stage (repair on the
 extracted routes, then a route of the changed nets) now runs through its
-incremental global route; on run 34's database it had stayed in maze
-routing for up to 45 minutes. The top's own cell count (32,958 at
+incremental global route, where on run 34's database it had stayed in maze
+routing for up to 45 minutes; but its detailed route of the 12,689 changed
+nets among the wires that stay read 99,595 and 69,388 violations after two
+rounds and did not end, so the top has no final database yet. The top's own cell count (32,958 at
 synthesis, about 49,200 after repair on the global routes) is far above the
 18,000 of the requirements.
 
