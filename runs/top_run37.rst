@@ -146,8 +146,9 @@ the route stage, and was stopped with the session. Rerouting a quarter of
 the nets among the wires that stay does not converge here, as slice run
 26 had shown on the slice (710 violations that later rounds did not
 reach, where the whole route left 2); the slice's fix stage therefore
-routes every net again. The top's fix stage needs the same, or far fewer
-changed nets: 1,329 of its 1,781 changed cells are hold buffers.
+routes every net again. The top's fix stage now does the same; that
+version has not yet run. Fewer changed nets would also help: 1,329 of its
+1,781 changed cells are hold buffers.
 
 4 Not done
 ==========

@@ -111,7 +111,15 @@ swap_slices $::route_master_name wcb_slice
 # =============================================================================
 # Detailed route
 # =============================================================================
-# Fillers follow in a session of their own (fill.tcl), as after the route
-# stage
+# Every wire is routed again on the guides, as in the slice's fix stage. In
+# run 37 the route of the 12,689 changed nets among the wires that stayed
+# stopped twice on a pin without access point (DRT-1231) and then read
+# 99,595 and 69,388 violations after two rounds, where the route stage's
+# whole route had read 39,711 and 15,307. This whole route has not yet run
+# on the top. Fillers follow in a session of their own (fill.tcl), as after
+# the route stage.
+set routed [routed_nets]
+destroy_wires $routed
+puts "fix: wires of [llength $routed] nets removed for the route"
 route_with_retries $build/fix_drc.rpt fix
 write_db $build/fix_unfilled.odb
