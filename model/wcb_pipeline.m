@@ -6,14 +6,18 @@
 const
   STREAMS:    2;
   ADDRS:      2;
-  ENTRIES:    5;
+  ENTRIES:    3;
   BYTES:      2;
-  THRESHOLD:  3;
   PORT_DEPTH: 3;
   QUEUE:      2;
 
-  -- Three writes per run. The slice then never holds more than three
-  -- lines, so the full-slice assertion cannot fire at five entries.
+  -- wr_ready falls at this many free entries or fewer. It equals the writes
+  -- that still allocate after that edge, which is only the one loaded into S0.
+  THRESHOLD:  1;
+
+  -- Three writes per run, one for each entry. They can fill the slice, but
+  -- no fourth write exists to find it full, so the full-slice assertion
+  -- cannot fire.
   WRITES:     3;
 
   -- Fault switch, 0 in every committed run
@@ -822,6 +826,9 @@ cover "strongly ordered write held in IN0"
 
 cover "slice at the threshold with an open line"
   free_entries(hw) <= THRESHOLD & any_open(hw);
+
+cover "every entry holds a line"
+  free_entries(hw) = 0;
 
 cover "write waits for wr_ready"
   hw.in1 != 0 & !hw.wr_ready;

@@ -26,9 +26,16 @@ package wcb_pkg;
   localparam int TICK_CYCLES   = 16;
   localparam logic [TIMEOUT_BITS-1:0] TIMEOUT_RESET = 8'd16;
 
+  // Writes that a slice can still take after its registered wr_ready falls:
+  // the one write in S0, which allocates in the cycle after its acceptance.
+  // wr_ready is registered from the count that already includes S0's
+  // allocation, and IN1 offers a write only while wr_ready is 1.
+  localparam int WRITES_AFTER_READY = 1;
+
   // Free entries at or below which a slice stops taking writes and closes
-  // its oldest open line
-  localparam int READY_THRESHOLD = 3;
+  // its oldest open line: exactly the writes that can still arrive, so that
+  // every entry can hold a line
+  localparam int READY_THRESHOLD = WRITES_AFTER_READY;
 
   // Slice memories (fakeregfile_64x64) and output queue
   localparam int DATA_RAMS     = LINE_BYTES / 8;

@@ -6,12 +6,17 @@
 // =============================================================================
 // Sizes from the interface specification
 // =============================================================================
-localparam int        WCB_STREAMS      = 32;
-localparam int        WCB_SLICES       = 8;
-localparam int        WCB_ENTRIES      = 33;
-localparam int        WCB_LINE_BYTES   = 64;
-localparam bit [31:0] WCB_ENABLE_RESET  = 32'hFFFF_FFFF;
-localparam bit [7:0]  WCB_TIMEOUT_RESET = 8'h10;
+localparam int        WCB_STREAMS         = 32;
+localparam int        WCB_SLICES          = 8;
+localparam int        WCB_ENTRIES         = 33;
+localparam int        WCB_LINE_BYTES      = 64;
+localparam bit [31:0] WCB_ENABLE_RESET    = 32'hFFFF_FFFF;
+localparam bit [7:0]  WCB_TIMEOUT_RESET   = 8'h10;
+
+// Nearly full slice. It stops taking writes at WCB_READY_THRESHOLD free
+// entries or fewer, and the one write already on its way takes the last entry.
+localparam int        WCB_READY_THRESHOLD = 1;
+localparam int        WCB_READY_LIMIT     = WCB_ENTRIES - WCB_READY_THRESHOLD;
 
 // Slice of a line address: XOR of its 3-bit groups, bit 39 folded into bit 0
 function automatic bit [2:0] wcb_slice_of(bit [39:0] addr);
@@ -341,10 +346,10 @@ class wcb_reference;
     // A write may be held inside behind a waiting strongly ordered write or a full slice
     write.may_stall = strong_pending > 0;
     foreach (slice_pending[other])
-      if (slice_pending[other] >= WCB_ENTRIES - 3)
+      if (slice_pending[other] >= WCB_READY_LIMIT)
         write.may_stall = 1'b1;
     slice_pending[slice]++;
-    if (slice_pending[slice] >= WCB_ENTRIES - 3)
+    if (slice_pending[slice] >= WCB_READY_LIMIT)
       slice_crowded[slice] = cycle;
     if (!write.relaxed) begin
       strong_pending++;
@@ -495,7 +500,7 @@ class wcb_reference;
     end
 
     // Retire the run
-    if (slice_pending[wcb_slice_of(addr)] >= WCB_ENTRIES - 3)
+    if (slice_pending[wcb_slice_of(addr)] >= WCB_READY_LIMIT)
       slice_crowded[wcb_slice_of(addr)] = cycle;
     if (!first.relaxed)
       strong_pending--;

@@ -704,9 +704,9 @@ task automatic ordering_nearly_full();
   core_wait(20);
   #(config_delay);
   read_occupancy(3, lines);
-  if (lines > WCB_ENTRIES - 4 || lines < 16)
+  if (lines > WCB_READY_LIMIT - 1 || lines < 16)
     fail($sformatf("OCCUPANCY3 is %0d after 40 partial lines into slice 3, expected 16 to %0d",
-                   lines, WCB_ENTRIES - 4));
+                   lines, WCB_READY_LIMIT - 1));
   flush_streams(32'h1 << 6);
   expect_lines(mark, 41, "40 partial lines into one slice");
 
@@ -720,9 +720,9 @@ task automatic ordering_nearly_full();
     fail("48 partial lines into slice 3 taken with the release port stopped");
   #(config_delay);
   read_occupancy(3, lines);
-  if (lines < WCB_ENTRIES - 3 || lines > WCB_ENTRIES)
+  if (lines < WCB_READY_LIMIT || lines > WCB_ENTRIES)
     fail($sformatf("OCCUPANCY3 is %0d with slice 3 holding the port, expected %0d to %0d",
-                   lines, WCB_ENTRIES - 3, WCB_ENTRIES));
+                   lines, WCB_READY_LIMIT, WCB_ENTRIES));
   release_mode = RELEASE_ON;
   wait_sent();
   stall_limit = 1000;
@@ -734,10 +734,10 @@ endtask
 task automatic ordering_release_bound();
   set_registers(WCB_ENABLE_RESET, 8'd16);
   for (int slice = 0; slice < WCB_SLICES; slice++)
-    for (int index = 0; index < WCB_ENTRIES - 4; index++)
+    for (int index = 0; index < WCB_READY_LIMIT - 1; index++)
       void'(send(wcb_line('h5D, 32 * slice + index, slice), 14, 1'b1, bytes_be(0, 7)));
   for (int slice = 0; slice < WCB_SLICES; slice++)
-    void'(send(wcb_line('h5D, 32 * slice + WCB_ENTRIES - 4, slice), 14, 1'b1, bytes_be(0, 7)));
+    void'(send(wcb_line('h5D, 32 * slice + WCB_READY_LIMIT - 1, slice), 14, 1'b1, bytes_be(0, 7)));
   drain(2000);
 endtask
 
@@ -1143,17 +1143,17 @@ task automatic test_slices();
   // Timer close in every entry
   set_registers(WCB_ENABLE_RESET, 8'd8);
   checked = model.early_lines_checked;
-  for (int index = 0; index < WCB_ENTRIES - 4; index++)
+  for (int index = 0; index < WCB_READY_LIMIT - 1; index++)
     for (int slice = 0; slice < WCB_SLICES; slice++)
       void'(send(wcb_line('h8F, 32 * slice + index, slice), 24 + slice, 1'b1, 64'hFF << (8 * (index % 8))));
   drain(600);
-  if (model.early_lines_checked - checked != WCB_SLICES * (WCB_ENTRIES - 4))
+  if (model.early_lines_checked - checked != WCB_SLICES * (WCB_READY_LIMIT - 1))
     fail($sformatf("%0d of %0d partial lines timed against their merge timer",
-                   model.early_lines_checked - checked, WCB_SLICES * (WCB_ENTRIES - 4)));
+                   model.early_lines_checked - checked, WCB_SLICES * (WCB_READY_LIMIT - 1)));
 
   // Same lines again
   set_registers(WCB_ENABLE_RESET, 8'd0);
-  for (int index = 0; index < WCB_ENTRIES - 4; index++)
+  for (int index = 0; index < WCB_READY_LIMIT - 1; index++)
     for (int slice = 0; slice < WCB_SLICES; slice++)
       void'(send(wcb_line('h8F, 32 * slice + index, slice), 24 + slice, 1'b1, 64'hFF << (8 * (index % 8))));
   drain(600);
@@ -1218,7 +1218,7 @@ task automatic slice_fill(int slice);
       fail($sformatf("line %0d of slice %0d left while older line %0d was open", index, slice, first_open));
   #(config_delay);
   read_occupancy(slice, count);
-  if (count != lines_b.size() - first_open || count > WCB_ENTRIES - 4)
+  if (count != lines_b.size() - first_open || count > WCB_READY_LIMIT - 1)
     fail($sformatf("OCCUPANCY%0d reads %0d with %0d open lines", slice, count, lines_b.size() - first_open));
 
   // Another stream rewrites every open line while the mesh stalls at random,
@@ -1257,7 +1257,7 @@ task automatic slice_fill(int slice);
       if (offer != null) begin
         #(config_delay);
         read_occupancy(slice, count);
-        if (count < WCB_ENTRIES - 3 || count > WCB_ENTRIES)
+        if (count < WCB_READY_LIMIT || count > WCB_ENTRIES)
           fail($sformatf("OCCUPANCY%0d reads %0d while the slice holds the port", slice, count));
       end
       release_mode    = RELEASE_RANDOM;
@@ -1271,6 +1271,7 @@ task automatic slice_fill(int slice);
   stall_limit  = 1000;
   flush_streams(32'hF << 16);
 
+  slice_all_entries(slice);
   slice_pick_order(slice);
   slice_strong_chain(slice);
   slice_strong_every_entry(slice);
@@ -1278,6 +1279,46 @@ task automatic slice_fill(int slice);
   slice_pick_below_chain(slice);
 
   check_quiet($sformatf("slice %0d drained", slice));
+endtask
+
+// One-byte relaxed writes to 45 lines of one slice, one per cycle, with the
+// release port stopped and timers that outlast the case. The slice stops
+// taking writes at the threshold, and the write already on its way takes the
+// last entry, so every entry holds a line. The entries, the stopped release
+// path and the inbound registers hold fewer than 45 writes together, so the
+// last writes still wait at the pins.
+task automatic slice_all_entries(int slice);
+  wcb_write writes[$];
+  longint   start;
+  int       waiting;
+  int       count;
+
+  release_mode = RELEASE_OFF;
+  stall_limit  = 100000;
+  set_registers(WCB_ENABLE_RESET, 8'd255);
+
+  start = core_cycle;
+  for (int index = 0; index < 45; index++)
+    writes.push_back(send(wcb_line('h118 + slice, index, slice), 12 + index % 4, 1'b1, 64'h1 << index));
+  while (core_cycle < start + 600)
+    core_wait(1);
+
+  waiting = 0;
+  foreach (writes[index])
+    if (writes[index].id < 0)
+      waiting++;
+  if (waiting == 0 || in_ready)
+    fail($sformatf("%0d of 45 one-byte writes to slice %0d wait with in_ready at %0d, expected writes waiting and in_ready 0",
+                   waiting, slice, in_ready));
+  read_occupancy(slice, count);
+  if (count != WCB_ENTRIES)
+    fail($sformatf("OCCUPANCY%0d reads %0d with the release port stopped and %0d writes waiting, expected %0d",
+                   slice, count, waiting, WCB_ENTRIES));
+
+  release_mode = RELEASE_ON;
+  wait_sent();
+  stall_limit = 1000;
+  flush_streams(32'hF << 12);
 endtask
 
 // Full lines into one slice with the release port stopped. The first lines
@@ -1349,7 +1390,7 @@ task automatic slice_strong_every_entry(int slice);
   int mark;
 
   set_registers(WCB_ENABLE_RESET, 8'd255);
-  count = WCB_ENTRIES - 5;
+  count = WCB_READY_LIMIT - 2;
   mark  = model.lines_released;
   for (int index = 0; index < count; index++)
     void'(send(wcb_line('hE0 + slice, index, slice), 8 + slice, 1'b1, bytes_be(0, 7)));
@@ -1374,7 +1415,7 @@ endtask
 // line, which depends on nothing, is the second oldest eligible line at every
 // pick of the chain, so it must leave after the whole chain. With the slice
 // taking its lowest free entry, the full line lands just above the chain, in
-// entries 1 to E - 5 over the rounds.
+// entries 1 to E - 3 over the rounds.
 task automatic slice_pick_above_chain(int slice);
   wcb_write chain[$];
   wcb_write newest;
@@ -1382,7 +1423,7 @@ task automatic slice_pick_above_chain(int slice);
 
   set_registers(WCB_ENABLE_RESET, 8'd255);
   stall_limit = 100000;
-  for (int length = 1; length <= WCB_ENTRIES - 5; length++) begin
+  for (int length = 1; length <= WCB_READY_LIMIT - 2; length++) begin
     release_mode = RELEASE_OFF;
     mark         = model.lines_released;
     slice_take_credits(slice, length);
@@ -1417,13 +1458,13 @@ task automatic slice_pick_below_chain(int slice);
 
   set_registers(WCB_ENABLE_RESET, 8'd255);
   stall_limit = 100000;
-  for (int index = 0; index < WCB_ENTRIES - 6; index++)
+  for (int index = 0; index < WCB_READY_LIMIT - 3; index++)
     lower.push_back(send(wcb_line('hF0 + slice, index, slice), 2, 1'b1, bytes_be(0, 7)));
   wait_sent();
 
-  for (int freed = WCB_ENTRIES - 6; freed >= 0; freed--) begin
+  for (int freed = WCB_READY_LIMIT - 3; freed >= 0; freed--) begin
     release_mode = RELEASE_OFF;
-    length       = WCB_ENTRIES - 5 - freed;
+    length       = WCB_READY_LIMIT - 2 - freed;
     mark         = model.lines_released;
     slice_take_credits(slice, 32 + freed);
 
@@ -1708,7 +1749,7 @@ endtask
 // followed by a write of another stream to the slices in behind, in turn, so
 // that such a write waits in IN0 behind whichever write stalls in IN1.
 // With behind_each set, every fill write from the eighth before the slice's
-// threshold (E - 3 lines) on is followed by a write to each slice in behind
+// threshold (E - 1 lines) on is followed by a write to each slice in behind
 // instead. Those slices then stay far from full, and IN0 holds the first two
 // of these writes when the stall begins.
 task automatic steer_fill(int slice, int stream, int behind[$] = {}, int behind_stream = 0, bit behind_each = 1'b0);
@@ -1721,7 +1762,7 @@ task automatic steer_fill(int slice, int stream, int behind[$] = {}, int behind_
     if (send_queue.size() == 0) begin
       void'(send(steer_line('hD0, slice), stream, 1'b1, chunk_be(index % 4)));
       if (behind_each) begin
-        if (index >= WCB_ENTRIES - 3 - 8)
+        if (index >= WCB_READY_LIMIT - 8)
           foreach (behind[position])
             void'(send(steer_line('hD1, behind[position]), behind_stream, 1'b1, chunk_be(index % 4)));
       end
@@ -1865,8 +1906,8 @@ task automatic steer_stall_cleared(int slice, int others[$]);
   wait_sent();
   core_wait(24);
 
-  // The held slice has 31 lines. Two lines leave the port, so it takes that
-  // write with 29 and is back at 30, where wr_ready stays 0.
+  // The held slice has 33 lines. Two lines leave the port, so it takes that
+  // write with 31 and is back at 32, where wr_ready stays 0.
   release_mode = RELEASE_ON;
   core_wait(2);
   release_mode = RELEASE_OFF;
