@@ -267,6 +267,43 @@ foreach net $supply_nets {
   }
 }
 
+# The notch's inner corner is the one outline vertex off the bounding box
+set notch_corner {}
+set outline [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$outline size]} {incr index} {
+  set x [[$outline get $index] getX]
+  set y [[$outline get $index] getY]
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set notch_corner [list $x $y]
+  }
+}
+
+proc pin_side {box} {
+  set die $::die
+  if {[llength $::notch_corner]} {
+    lassign $::notch_corner corner_x corner_y
+    if {[$box yMin] == $corner_y && [$box xMax] <= $corner_x} {
+      return notch_horizontal
+    }
+    if {[$box xMin] == $corner_x && [$box yMax] <= $corner_y} {
+      return notch_vertical
+    }
+  }
+  if {[$box yMin] == [$die yMin]} {
+    return bottom
+  }
+  if {[$box yMax] == [$die yMax]} {
+    return top
+  }
+  if {[$box xMin] == [$die xMin]} {
+    return left
+  }
+  if {[$box xMax] == [$die xMax]} {
+    return right
+  }
+  return inside
+}
+
 set pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -290,15 +327,14 @@ foreach bterm [$block getBTerms] {
   foreach box $boxes {
     set layer [[$box getTechLayer] getName]
     set rect  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set side  [expr {[$box yMin] == [$die yMin] ? "bottom" : [$box yMax] == [$die yMax] ? "top" :
-                     [$box xMin] == [$die xMin] ? "left" : [$box xMax] == [$die xMax] ? "right" : "inside"}]
+    set side  [pin_side $box]
     if {$side ne $edge} {
       lappend errors "$name is on the $side edge, not $edge"
     }
     if {[layer_number $layer] > [layer_number $top_signal_layer]} {
       lappend errors "$name is on $layer, above $top_signal_layer"
     }
-    if {$side in {bottom top}} {
+    if {$side in {bottom top notch_horizontal}} {
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
       set axis x
     } else {
@@ -308,8 +344,23 @@ foreach bterm [$block getBTerms] {
     if {![on_track $layer $axis $centre]} {
       lappend errors "$name is off the $layer tracks"
     }
+    # A supply shape counts where it stands in the pin's track within the
+    # pin channel's depth of the pin
+    set reach [expr {round($min_pin_channel * $dbu)}]
     foreach {supply_layer supply_rect} $supply_shapes {
-      if {$supply_layer eq $layer && [lindex $rect 0] < [lindex $supply_rect 2] && [lindex $supply_rect 0] < [lindex $rect 2]} {
+      if {$supply_layer ne $layer} {
+        continue
+      }
+      lassign $rect x0 y0 x1 y1
+      lassign $supply_rect sx0 sy0 sx1 sy1
+      if {$axis eq "x"} {
+        set across [expr {$x0 < $sx1 && $sx0 < $x1}]
+        set gap    [expr {max($sy0 - $y1, $y0 - $sy1, 0)}]
+      } else {
+        set across [expr {$y0 < $sy1 && $sy0 < $y1}]
+        set gap    [expr {max($sx0 - $x1, $x0 - $sx1, 0)}]
+      }
+      if {$across && $gap < $reach} {
         lappend errors "$name is in a $layer supply strap column"
         break
       }
@@ -347,7 +398,7 @@ verdict pins $errors "$pins signal pins on their edges, on tracks, clear of stra
 set errors {}
 set top_level [layer_number $top_signal_layer]
 foreach {layer rect} $supply_shapes {
-  if {[layer_number $layer] > $top_level} {
+  if {[layer_number $layer] > [layer_number $top_supply_layer]} {
     lappend errors "supply shape on $layer"
   }
 }
@@ -371,7 +422,7 @@ foreach layer [concat $signal_layers $clock_layers] {
     lappend errors "settings route on $layer"
   }
 }
-verdict layers $errors "signal and supply shapes and routing settings at or below $top_signal_layer, supply pins on $supply_pin_layer"
+verdict layers $errors "signal shapes and routing settings at or below $top_signal_layer, supply shapes at or below $top_supply_layer, supply pins on $supply_pin_layer"
 
 # =============================================================================
 # Scan

@@ -37,6 +37,9 @@ step slice_function signoff run signoff/wcb_slice.toml --only lock,design,bench 
 # Kit update script, with its broken inputs
 step kit_update    make kit-update-test
 
+# Top's bump sources against its outline
+step ir_sources    tclsh scripts/ir_sources.tcl --check
+
 # Slice flow through global placement
 step slice_gpl     make -f flow/Makefile NUM_THREADS="$jobs" slice-gpl
 step slice_early   signoff run signoff/wcb_slice.toml --early build/wcb_slice/gpl.odb --out "$out/slice_early" -j "$jobs"

@@ -48,6 +48,7 @@ set pin_targets {
 # Layers
 # =============================================================================
 set top_signal_layer M5
+set top_supply_layer M5
 set supply_pin_layer M5
 set supply_nets      {VDD VSS}
 

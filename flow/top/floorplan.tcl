@@ -23,12 +23,7 @@ proc dbu {value} {
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# The outline follows the slice abstract: two slices with 5 um margins and a
-# 10 um channel across each half, and three slice rows with 10 um channels
-# under a strip of at least 15 um for the release buffer. The rectangle is
-# held at 2:1 with its lower-left quarter notched. The height is a multiple
-# of 4.32 um, so that the notch's inner corner falls on the row, site and
-# M3 to M5 track grids.
+# The outline follows the slice abstract
 set slice_master [[ord::get_db] findMaster wcb_slice]
 set slice_width  [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
@@ -36,13 +31,8 @@ set slice_height [microns [$slice_master getHeight]]
 set channel $channel_width
 set strip   $release_strip
 
-set half_width   [expr {2 * $margin + 2 * $slice_width + $channel}]
-set stack_height [expr {$margin + 3 * $slice_height + 2 * $channel + $strip}]
-set die_height   [expr {4.32 * ceil(max($half_width, $stack_height) / 4.32 - 1e-9)}]
-set die_height   [expr {round($die_height * 1000) / 1000.0}]
-set die_width    [expr {2 * $die_height}]
-set notch_width  $die_height
-set notch_height [expr {$die_height / 2}]
+source flow/top/outline.tcl
+lassign [top_outline $slice_width $slice_height] die_width die_height notch_width notch_height
 
 puts [format "outline %.3f x %.3f um, notch %.3f x %.3f um, slice %.3f x %.3f um" \
     $die_width $die_height $notch_width $notch_height $slice_width $slice_height]
@@ -244,26 +234,62 @@ tapcell \
 # Pins
 # -----------------------------------------------------------------------------
 # Pins sit on the tracks of M4 (vertical edges) and M5 (horizontal edges),
-# inside the outline. side is the direction into the block.
-proc place_edge_pins {ports layer_name side fixed start step} {
+# inside the outline. M5 pins also keep out of the M5 strap columns, which
+# pdn.tcl centres every half strap pitch from the core's corner, because a
+# strap that starts 0.3 um inside the edge blocks the pin's track.
+proc strap_clear {layer_name position} {
+    if {$layer_name ne "M5"} {
+        return 1
+    }
+    set layer   [[ord::get_db_tech] findLayer $layer_name]
+    set reach   [expr {($::strap_width + [microns [$layer getWidth]]) / 2 + [microns [$layer getSpacing]]}]
+    set first   [expr {$::core_inset + $::strap_offset}]
+    set step    [expr {$::strap_pitch / 2}]
+    set nearest [expr {$first + round(($position - $first) / $step) * $step}]
+    return [expr {abs($position - $nearest) >= $reach}]
+}
+
+# Track positions of count pins from start, step apart, past strap columns
+proc edge_positions {layer_name side start step count} {
     set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set grid  [$block findTrackGrid $layer]
+    set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
     if {$side eq "up" || $side eq "down"} {
-        lassign [$grid getGridPatternX 0] origin count pitch
+        lassign [$grid getGridPatternX 0] origin tracks pitch
     } else {
-        lassign [$grid getGridPatternY 0] origin count pitch
+        lassign [$grid getGridPatternY 0] origin tracks pitch
     }
     set origin [microns $origin]
     set pitch  [microns $pitch]
+
+    set positions {}
+    set position  $start
+    while {[llength $positions] < $count} {
+        set track [expr {$origin + round(($position - $origin) / $pitch) * $pitch}]
+        if {[strap_clear $layer_name $track]} {
+            lappend positions $track
+        }
+        set position [expr {$position + $step}]
+    }
+    return $positions
+}
+
+# Start that centres count pins between low and high
+proc centred_start {layer_name side low high step count} {
+    set positions [edge_positions $layer_name $side $low $step $count]
+    set span [expr {[lindex $positions end] - [lindex $positions 0]}]
+    return [expr {$low + ($high - $low - $span) / 2}]
+}
+
+# side is the direction into the block
+proc place_edge_pins {ports layer_name side fixed start step} {
+    set layer  [[ord::get_db_tech] findLayer $layer_name]
     set depth  $::pin_depth
     set width  [microns [$layer getWidth]]
     set inward [dict get {up 1 down -1 right 1 left -1} $side]
     set center [expr {$fixed + $inward * $depth / 2}]
 
-    set position $start
-    foreach port $ports {
-        set track [expr {$origin + round(($position - $origin) / $pitch) * $pitch}]
+    set positions [edge_positions $layer_name $side $start $step [llength $ports]]
+    foreach port $ports track $positions {
         if {$side eq "up" || $side eq "down"} {
             place_pin -pin_name $port -layer $layer_name \
                 -location [list $track $center] -pin_size [list $width $depth]
@@ -271,8 +297,8 @@ proc place_edge_pins {ports layer_name side fixed start step} {
             place_pin -pin_name $port -layer $layer_name \
                 -location [list $center $track] -pin_size [list $depth $width]
         }
-        set position [expr {$position + $step}]
     }
+    return $positions
 }
 
 proc bus {name width} {
@@ -283,7 +309,13 @@ proc bus {name width} {
     return $bits
 }
 
-# Inbound data and byte enables, byte by byte along the hub's lower edge
+# Inbound address along the hub's lower edge from the notch's inner corner
+set ports [bus in_addr 40]
+set positions [place_edge_pins $ports M5 up $notch_height [expr {$notch_width - 1.0}] -$bus_pin_step]
+set address_left [lindex $positions end]
+
+# Inbound data and byte enables, byte by byte, centred on the rest of the
+# hub's lower edge
 set ports {}
 for {set byte 0} {$byte < 64} {incr byte} {
     for {set bit 0} {$bit < 8} {incr bit} {
@@ -292,15 +324,14 @@ for {set byte 0} {$byte < 64} {incr byte} {
     lappend ports "in_be\[$byte\]"
 }
 set step  $bus_pin_step
-set start [expr {($notch_width - $step * ([llength $ports] - 1)) / 2}]
+set start [centred_start M5 up 0 [expr {$address_left - 1.0}] $step [llength $ports]]
 place_edge_pins $ports M5 up $notch_height $start $step
 
-# Inbound control, address and the core clock and reset, along the hub's
-# lower edge from the notch's inner corner. On the notch's vertical edge
-# they faced slice 4 across the 3 um strip beside the notch, and their
-# gcells, inside the notch's blockage, overflowed by 85 in run 34.
-set ports [concat core_clk core_rst_n in_valid in_ready in_relaxed [bus in_stream 5] [bus in_addr 40]]
-place_edge_pins $ports M5 up $notch_height [expr {$notch_width - 1.0}] -$bus_pin_step
+# Inbound control and the core clock and reset on the notch's vertical edge,
+# in its upper 5 um. Spread 25 um down that edge they all climbed the 2.8 um
+# strip beside slice 4, and its gcells overflowed by 85 in run 34.
+set ports [concat core_clk core_rst_n in_valid in_ready in_relaxed [bus in_stream 5]]
+place_edge_pins $ports M4 right $notch_width [expr {$notch_height - 1.0}] -$bus_pin_step
 
 # Release port, byte by byte along the upper edge above slices 2 and 3
 set ports {rel_valid rel_ready}
@@ -312,7 +343,7 @@ for {set byte 0} {$byte < 64} {incr byte} {
 }
 lappend ports {*}[bus rel_addr 40]
 set step  $bus_pin_step
-set start [expr {$notch_width + ($notch_width - $step * ([llength $ports] - 1)) / 2}]
+set start [centred_start M5 down $notch_width $die_width $step [llength $ports]]
 place_edge_pins $ports M5 down $die_height $start $step
 
 # AHB-Lite and the fabric clock and reset on the right edge, centred on the
@@ -330,7 +361,7 @@ for {set chain 0} {$chain < 33} {incr chain} {
     lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set step  $scan_pin_step
-set start [expr {$notch_width + ($notch_width - $step * ([llength $ports] - 1)) / 2}]
+set start [centred_start M5 up $notch_width $die_width $step [llength $ports]]
 place_edge_pins $ports M5 up 0 $start $step
 
 set unplaced {}

@@ -23,7 +23,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 straps stand 10 um apart per net, VSS 5 um right of VDD, so that every
 # 16 um bump footprint covers two straps of its own net. M8 runs at the same
 # pitch across the slices' M5 straps.
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width \

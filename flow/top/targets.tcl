@@ -10,6 +10,8 @@
 # slices fill 54% of it and the top's own cells, taps and repair 2.5%.
 set target_utilization     56.0
 set utilization_tolerance   3.0
+set placement_growth        1.0
+set placement_tolerance     3.0
 
 # =============================================================================
 # Keep-outs
@@ -33,20 +35,23 @@ set macro_targets {
 # =============================================================================
 # Pins
 # =============================================================================
-# Port pattern, edge and rule, first match wins. The notch's two inner edges
-# lie inside the die's bounding box, so their pins count as inside.
+# Port pattern, edge and rule, first match wins. notch_horizontal and
+# notch_vertical are the notch's inner edges, the hub's lower edge and the
+# edge that faces slices 4 and 6.
 set pin_targets {
-  {^in_(data|be)\[(\d+)\]$}                            inside {}
-  {^(in_|core_clk$|core_rst_n$)}                       inside {}
-  {^rel_}                                              top    {}
-  {^(ahb_|fabric_clk$|fabric_rst_n$)}                  right  {}
-  {^(scan_|test_mode$)}                                bottom {}
+  {^in_(data|be)\[(\d+)\]$}                            notch_horizontal {}
+  {^in_addr\[\d+\]$}                                   notch_horizontal {}
+  {^(in_|core_clk$|core_rst_n$)}                       notch_vertical   {}
+  {^rel_}                                              top              {}
+  {^(ahb_|fabric_clk$|fabric_rst_n$)}                  right            {}
+  {^(scan_|test_mode$)}                                bottom           {}
 }
 
 # =============================================================================
 # Layers
 # =============================================================================
 set top_signal_layer M7
+set top_supply_layer M9
 set supply_pin_layer M9
 set supply_nets      {VDD VSS}
 

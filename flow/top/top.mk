@@ -39,12 +39,12 @@ SLICE_GDS  ?= $(SLICE_BUILD)/final.gds
 
 top_synth_inputs     = flow/top/synth.tcl flow/top/link.tcl flow/common/platform.tcl \
 	flow/common/openroad.tcl $(TOP_RTL_FILES) $(SLICE_LEF)
-top_floorplan_inputs = flow/top/floorplan.tcl flow/top/route_view.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc \
+top_floorplan_inputs = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/route_view.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc \
 	$(TOP_BUILD)/synth.odb $(wildcard $(SLICE_LIB)) $(SLICE_ROUTE)
 top_pdn_inputs       = flow/top/pdn.tcl $(TOP_SETUP) $(TOP_CHECKS) $(TOP_BUILD)/floorplan.odb
 top_place_inputs     = flow/top/place.tcl $(TOP_SETUP) $(TOP_CHECKS) flow/sdc/wcb_top.func.sdc \
 	$(TOP_BUILD)/pdn.odb $(wildcard $(SLICE_LIB)) flow/top/route_view.tcl $(SLICE_ROUTE)
-top_ir_inputs        = flow/top/ir.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
+top_ir_inputs        = flow/top/ir.tcl scripts/ir_sources.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
 top_scan_inputs      = flow/top/scan.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
 top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/top/balance.tcl flow/slice/clock_gates.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/scan.odb flow/top/route_view.tcl $(SLICE_ROUTE)
@@ -186,11 +186,15 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 # Static IR drop at the typical corner, where sign-off judges it
 top-ir: $(TOP_BUILD)/ir_VSS.csv
 
+# The sources that sign-off uses must be those of the placed grid
 $(TOP_BUILD)/ir_VSS.csv: $(TOP_BUILD)/ir.inputs
 	$(call top_run,TOP_CORNER=TT SLICE_LIB=$(SLICE_VIEWS)/wcb_slice_TT.lib $(OPENROAD) flow/top/ir.tcl,$(TOP_BUILD)/ir.log)
+	sed -n '/^# Begin bump sources/,/^# End bump sources/p' signoff/wcb_top.toml | sed '1d;$$d' > $(TOP_BUILD)/committed_sources.toml
+	grep '^sources\.\|^    \[\|^\]' $(TOP_BUILD)/power_sources.toml | diff -q - $(TOP_BUILD)/committed_sources.toml \
+	  || { echo "top: the committed bump sources differ from $(TOP_BUILD)/power_sources.toml"; rm -f $@; exit 1; }
 
-# Placed top and settings against the floorplan targets
-check-floorplan-top: $(TOP_BUILD)/place.odb
+# Placed and stitched top and settings against the floorplan targets
+check-floorplan-top: $(TOP_BUILD)/scan.odb
 	CHECK_DB=$< CHECK_SETTINGS=flow/top/settings.tcl CHECK_TARGETS=flow/top/targets.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP_BUILD)/check_floorplan.log
 
