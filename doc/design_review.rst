@@ -66,10 +66,11 @@ The findings are listed below.
 |     |        | write of that stream forever.        |                                 |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+
 | R5  | medium | A message model with three entries   | The message model admits a      | Both models, run by ``make     |
-|     |        | per slice and a ``wr_ready``         | write whenever an entry is      | model``.                       |
-|     |        | threshold of three never admits a    | free. The pipeline model has    |                                |
-|     |        | write.                               | five entries with the threshold |                                |
-|     |        |                                      | of three.                       |                                |
+|     |        | per slice and a ``wr_ready``         | write whenever an entry is      | model``, with the cover of a   |
+|     |        | threshold of three never admits a    | free. The pipeline model has    | line in every entry of the     |
+|     |        | write.                               | three entries with the design's | pipeline slice.                |
+|     |        |                                      | threshold of one, so that three |                                |
+|     |        |                                      | writes can fill it.             |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+
 | R6  | high   | With the gather in the hub, every    | The arbiter and the gather      | Global route of the top        |
 |     |        | bus of slices 2 to 7 crossed x = 316 | moved to the right half, into   | without overflow, with its     |
@@ -119,11 +120,13 @@ The findings are listed below.
 |     |        | mesh stopped and sent twice when it  | comes from a mux selected by    |                                |
 |     |        | resumed.                             | the pointer flops.              |                                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+
-| R12 | high   | A slice with 29 open partial lines   | The oldest open line closes in  | Testbench case at the largest  |
-|     |        | drops ``wr_ready``. No write can     | every cycle in which the free   | ``MERGE_TIMEOUT`` with partial |
-|     |        | then reach S0, so its oldest line    | entries are at or below the     | writes to one slice. Pipeline  |
-|     |        | never closed and the port waited for | threshold (rule 5).             | model.                         |
-|     |        | the merge timeout.                   |                                 |                                |
+| R12 | high   | A slice with 32 open partial lines   | The oldest open line closes in  | Testbench case                 |
+|     |        | drops ``wr_ready``. No write can     | every cycle in which the free   | ``+test=threshold_close``, 34  |
+|     |        | then reach S0, so its oldest line    | entries are at or below the     | one-byte writes into one slice |
+|     |        | never closed and the port waited for | threshold of one (rule 5).      | at the largest                 |
+|     |        | the merge timeout.                   |                                 | ``MERGE_TIMEOUT``, none        |
+|     |        |                                      |                                 | waiting more than 64 cycles.   |
+|     |        |                                      |                                 | Pipeline model.                |
 +-----+--------+--------------------------------------+---------------------------------+--------------------------------+
 | R13 | high   | A core reset pulse shorter than a    | Every core flop takes the       | Testbench run with a           |
 |     |        | cycle held the top in reset for two  | synchronized reset through the  | half-cycle core reset in       |
@@ -169,8 +172,8 @@ The findings are listed below.
 |     |        | bounds a partial line at 16 T + 40   | ahead of the line in release    | testbench case of this         |
 |     |        | cycles after its first write. With   | order and any wait behind a     | sequence.                      |
 |     |        | 32 entries and the reset             | strongly ordered write. The     |                                |
-|     |        | ``MERGE_TIMEOUT`` (T = 16, bound 296 | Interface still states 16 T +   |                                |
-|     |        | cycles), send 28 partial writes to   | 40, and its correction is open. |                                |
+|     |        | ``MERGE_TIMEOUT`` (T = 16, bound 296 | Interface states 16 (T + 1) +   |                                |
+|     |        | cycles), send 28 partial writes to   | 8 E + 32.                       |                                |
 |     |        | separate lines of slice 0, then 28   |                                 |                                |
 |     |        | to each other slice, then one more   |                                 |                                |
 |     |        | to each slice. All eight slices then |                                 |                                |

@@ -6,16 +6,16 @@ Analcime-WCB Integration Notes
 =======
 
 Analcime-WCB is delivered as one hard block for each x16 root port. Its
-outline is a 632 by 316 um rectangle with the lower-left quarter (316 by
-158 um) removed for the transaction-layer neighbour. The block contains eight
-placements of the hardened slice ``wcb_slice`` and the top level ``wcb_top``.
-Both levels are to be closed at 850 MHz to the targets of the Analcime-WCB
-Specification, then taken through the kit update by ECO as ``wcb_slice_eco``
-and ``wcb_top_eco``. The views handed over are those of the post-ECO levels,
-with the signed-off state before the ECO beside them. The sign-off state of
-each level and the measured figures are recorded in the README's table and
-in runs/: the top level is not yet routed, so its views and its ECO do not
-exist yet.
+outline is a 673.92 by 336.96 um rectangle with the lower-left quarter (336.96
+by 168.48 um) removed for the transaction-layer neighbour. The block contains
+eight placements of the hardened slice ``wcb_slice`` and the top level
+``wcb_top``. Both levels are to be closed at 850 MHz to the targets of the
+Analcime-WCB Specification, then taken through the kit update by ECO as
+``wcb_slice_eco`` and ``wcb_top_eco``. The views handed over are those of the
+post-ECO levels, with the signed-off state before the ECO beside them. The
+sign-off state of each level and the measured figures are recorded in the
+README's table and in runs/: the top level is not yet routed, so its views and
+its ECO do not exist yet.
 
 2 Hand-off views
 ================
@@ -64,11 +64,18 @@ Port                Requirement
 ``test_mode``       0 in function, 1 during scan test
 ==================  ========================================================
 
-Each clock must run for at least four rising edges while its reset is
-asserted. Either reset may be asserted alone, and the effect on the other
-domain is given in the Interface, section 7. ``in_ready``, ``rel_valid`` and
-``ahb_hreadyout`` fall without a clock edge when their reset is asserted,
-over an asynchronous path from the reset pin.
+A reset pulse may be shorter than a clock cycle, and each clock must run for
+at least six rising edges after its reset is asserted. Either reset may be
+asserted alone, and the effect on the other domain is given in the Interface,
+section 7. ``in_ready`` and ``rel_valid`` fall just after the first
+``core_clk`` rising edge that follows the assertion of ``core_rst_n``, and
+``ahb_hreadyout`` just after the first ``fabric_clk`` rising edge that
+follows the assertion of ``fabric_rst_n``.
+
+The bus HREADY, which this slave receives on ``ahb_hready``, must be 0 while
+``ahb_hreadyout`` is 0 (for example with ``ahb_hreadyout`` ANDed into it), so
+the transfers of every slave on the bus wait during a fabric reset of this
+block.
 
 4 Port budgets
 ==============
@@ -136,10 +143,11 @@ its flag strongly ordered costs one wait per message, not one per write.
 -------------------------
 
 The notch is outside the block and belongs to the transaction-layer
-neighbour. The inbound port faces it. ``in_data`` and ``in_be`` sit on the
-notch's horizontal inner edge, and ``in_addr``, ``in_stream``,
-``in_relaxed``, ``in_valid``, ``in_ready``, ``core_clk`` and ``core_rst_n`` on
-its vertical inner edge near the inner corner. The 470 ps inbound budget
+neighbour. The inbound port faces it. ``in_data``, ``in_be`` and ``in_addr``
+sit on the notch's horizontal inner edge, with ``in_addr`` next to the inner
+corner, and ``in_stream``, ``in_relaxed``, ``in_valid``, ``in_ready``,
+``core_clk`` and ``core_rst_n`` on its vertical inner edge within 5 um of the
+corner. The 470 ps inbound budget
 assumes that the neighbour's port registers sit next to these edges.
 
 6.2 Other pins

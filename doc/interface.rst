@@ -62,7 +62,8 @@ Port                 Direction  Description
 ===================  =========  ============================================================
 
 The offered write must stay unchanged while ``in_valid`` is 1 and
-``in_ready`` is 0. A write with every byte enable clear is accepted and takes
+``in_ready`` is 0. ``in_valid`` may fall before the write is taken, which
+withdraws it. A write with every byte enable clear is accepted and takes
 part in ordering like any other write. When it starts a line, that line
 leaves with an empty byte mask.
 
@@ -128,15 +129,17 @@ Register                   Offset  Access  Reset       Fields
 =========================  ======  ======  ==========  ================================================
 ``STREAM_ENABLE``          0x000   RW      0xFFFFFFFF  Bit *s*: writes of stream *s* may merge
 ``MERGE_TIMEOUT``          0x004   RW      0x00000010  [7:0] timeout in units of 16 core cycles
-``OCCUPANCY0`` to ``7``    0x010   RO      0x00000000  [5:0] valid lines in slice *k*, at 0x010 + 4*k
+``OCCUPANCY0`` to ``7``    0x010   RO      0x00000000  [5:0] lines held in the entries of slice *k* (a line
+                                                       picked for release no longer counts), at 0x010 + 4*k
 =========================  ======  ======  ==========  ================================================
 
 ``STREAM_ENABLE`` and ``MERGE_TIMEOUT`` are held in the fabric domain and
 copied to the core domain continuously. A new value reaches the core domain
-within 16 fabric cycles plus 8 core cycles of the write's data phase. Writes
-that enter the block after that use it. ``OCCUPANCY`` is copied the other way
-in the same manner, so a read shows a value that was true within the same
-delay.
+within 16 fabric cycles plus 8 core cycles of the write's data phase.
+``STREAM_ENABLE`` is taken when a write is accepted and ``MERGE_TIMEOUT`` when
+its line is allocated. Writes accepted after that delay use the new value.
+``OCCUPANCY`` is copied the other way in the same manner, so a read shows a
+value that was true within the same delay.
 
 4 Slice selection
 =================
@@ -173,8 +176,9 @@ line holding only its own bytes.
 
 A line closes when any of these happens:
 
-- its mask becomes all ones (a write with all 64 byte enables set that
-  allocates a line closes it at once),
+- its mask becomes all ones (at once for a full-line write that allocates
+  it, and two cycles after a merge fills it, so the line also takes the
+  writes of its stream that reach its slice in those two cycles),
 - its merge timer expires (section 5.4),
 - a strongly ordered write of its stream allocates a line in its slice,
 - a later write to its address allocates a line (of any stream),
@@ -202,14 +206,16 @@ The block keeps these rules, which a checker can test at the release port:
 5. Every accepted write leaves, while ``rel_ready`` is asserted often enough
    and no reset is asserted. With ``rel_ready`` held at 1, a line leaves at
    most 16 (*T* + 1) + 8 *E* + 32 cycles after its first write was accepted,
-   where *T* is ``MERGE_TIMEOUT`` and *E* the number of lines per slice. The
-   first term bounds the time until the line closes, and the second the lines
-   of all slices that can be ahead of it at the release port.
+   where *T* is the largest ``MERGE_TIMEOUT`` used by this line or by any
+   line that holds a write accepted before its first write, and *E* is the
+   number of lines per slice. The first term bounds the time until the line
+   closes, and the second the lines of all slices that can be ahead of it at
+   the release port.
 
-Which writes merge is not fixed by these rules. A write can find its line
-already closed by a timeout, by a nearly full slice or by another stream's
-activity, and then allocates a new line. A checker must accept any grouping
-that keeps the rules.
+A write merges whenever section 5.2 lets it. Only where a closing that the
+ports do not show exactly may have happened (a timeout, a nearly full slice or
+the close requests of a waiting strongly ordered write) may either grouping be
+seen.
 
 A strongly ordered write holds the inbound port while any other slice still
 holds an earlier write of its stream. While it waits, every open line of its
@@ -230,11 +236,12 @@ that reach it in that cycle.
 5.5 Nearly full slice
 ---------------------
 
-A slice stops taking writes (its internal ready falls) when it has three or
-fewer free entries. In every cycle in which it has three or fewer free entries
-its oldest open line closes, so the slice drains without waiting for a
-timeout. A write to a slice that cannot take it waits in the top and stalls
-the inbound port.
+A slice stops taking writes (its internal ready falls) when it has one free
+entry or none. The one write that can still reach the slice after that takes
+the last entry, so all *E* entries can hold lines. In every cycle in which the
+slice has one free entry or none, its oldest open line closes, so the slice
+drains without waiting for a timeout. A write to a slice that cannot take it
+waits in the top and stalls the inbound port.
 
 6 Timing at the ports
 =====================
@@ -255,7 +262,9 @@ The inbound port accepts one write per cycle while no strongly ordered write
 waits and no slice is nearly full. The release port delivers one line in
 every cycle while ``rel_ready`` is held at 1 and closed lines wait in the
 slices, so a stream of full-line writes at one per cycle leaves at one line
-per cycle.
+per cycle. When a stall ends, ``in_ready`` is 1 again within 4 cycles after
+the last line that the waiting write depends on is transferred, or after its
+slice has room again.
 
 6.3 Where requests meet
 -----------------------
@@ -282,9 +291,11 @@ The outcome when two requests meet on one address or resource is given below.
 | Write to a slice that is nearly full | The write waits. The oldest open line in that slice closes |
 |                                      | each cycle until entries are free.                         |
 +--------------------------------------+------------------------------------------------------------+
-| Register write while writes flow     | Writes that enter after the new value reaches the core     |
-|                                      | domain use it, and earlier writes use the old value.       |
-|                                      | Either is legal.                                           |
+| Register write while writes flow     | A write takes ``STREAM_ENABLE`` when it is accepted and    |
+|                                      | ``MERGE_TIMEOUT`` when its line is allocated. A value      |
+|                                      | taken before the register write's data phase is the old    |
+|                                      | one, and one taken after the delay of section 3 is the     |
+|                                      | new one. In between either is legal.                       |
 +--------------------------------------+------------------------------------------------------------+
 | AHB access in the first cycle after  | Taken normally, and a write there updates the register.    |
 | ``fabric_rst_n`` is released         | ``ahb_hreadyout`` rises within 6 ``fabric_clk`` rising     |
@@ -313,7 +324,8 @@ the following happens:
 - Every write held by the block is discarded, and every line is lost.
 - The core domain's copies of ``STREAM_ENABLE`` and ``MERGE_TIMEOUT`` return
   to their reset values, then take the fabric domain's values within one round
-  trip of the crossing (section 3).
+  trip, at most 32 fabric cycles plus 16 core cycles after ``in_ready`` rises
+  again.
 - The fabric domain is not affected, and its registers keep their values.
 
 The core domain stays in reset for at least four ``core_clk`` rising edges
@@ -331,18 +343,22 @@ When ``fabric_rst_n`` is asserted (0), the following happens:
   that follows the assertion and stays 0 until the reset has been released
   and synchronized, so no transfer completes while the registers are reset.
   A transfer that completes at that first edge is taken, and the reset then
-  returns the registers to their reset values. The system must route
-  ``ahb_hreadyout`` to ``ahb_hready`` of this slave, so that a transfer
-  started in reset waits until ``ahb_hreadyout`` rises. A transfer whose
-  address phase is taken at that first edge completes when
+  returns the registers to their reset values. The bus HREADY, which this
+  slave receives on ``ahb_hready``, must be 0 while ``ahb_hreadyout`` is 0
+  (for example with ``ahb_hreadyout`` ANDed into it), so the transfers of
+  every slave on the bus wait during a fabric reset of this block. A transfer
+  whose address phase is taken at that first edge completes when
   ``ahb_hreadyout`` rises again, without effect: a write is dropped and a
   read returns no defined value.
-- ``STREAM_ENABLE`` and ``MERGE_TIMEOUT`` return to their reset values, and
-  the core domain takes these values within one round trip of the crossing.
+- ``STREAM_ENABLE`` and ``MERGE_TIMEOUT`` return to their reset values. The
+  core domain takes these values, and ``OCCUPANCY`` reads show the core
+  domain's values again, within one round trip, at most 32 fabric cycles plus
+  16 core cycles after ``ahb_hreadyout`` rises again.
 - The core domain keeps running, and writes and lines in flight are not lost.
 
-``OCCUPANCY`` reads show the core domain's values again within one round trip
-after the fabric reset is released.
+A fabric reset asserted less than 16 fabric cycles plus 8 core cycles after a
+register write's data phase may keep that value from ever reaching the core
+domain.
 
 8 Scan
 ======

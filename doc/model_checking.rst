@@ -24,16 +24,16 @@ per-slice counts with the hold in IN0 and its close requests.
 
 The pipeline model (``model/wcb_pipeline.m``) steps one core clock edge per
 rule. It holds IN0 with its two-entry skid buffer and the hold check, IN1 with
-the count increment at its load, the counts, and one slice of five entries
-with the ``wr_ready`` threshold of three: S0 (match and allocate, dependency
-and age rows, closes), S1 (data SRAM write, mask copy A read), S2 (merge with
-the forwarding bypass, both mask copies written, close on full), the pick from
-registered state, R0 with the captured address and stream, and the output
-queue. The SRAMs are modelled word by word, and every word of a free entry is
-undefined after its release read, so a read of stale contents is an error. The
-other slice is a count per stream that drains one write at a time. Each cycle
-chooses the inbound write, a merge timer expiry, a grant and a drain of the
-other slice.
+the count increment at its load, the counts, and one slice of three entries
+with the design's ``wr_ready`` threshold of one: S0 (match and allocate,
+dependency and age rows, closes), S1 (data SRAM write, mask copy A read), S2
+(merge with the forwarding bypass, both mask copies written, close on full),
+the pick from registered state, R0 with the captured address and stream, and
+the output queue. The SRAMs are modelled word by word, and every word of a
+free entry is undefined after its release read, so a read of stale contents is
+an error. The other slice is a count per stream that drains one write at a
+time. Each cycle chooses the inbound write, a merge timer expiry, a grant and
+a drain of the other slice.
 
 The parameters of the two models are listed below.
 
@@ -42,8 +42,8 @@ Parameter                Message model                Pipeline model
 =======================  ===========================  ===========================
 Streams                  2                            2
 Slices                   2                            1, and a count for a second
-Entries per slice        3 (2 without timers)         5
-``wr_ready`` threshold   admit on any free entry      3
+Entries per slice        3 (2 without timers)         3
+``wr_ready`` threshold   admit on any free entry      1
 Line addresses           2                            2 in the slice, 1 outside
 Bytes per line           2                            2
 Writes per run           3                            3
@@ -98,25 +98,25 @@ properties instead, each of which requires that its goal can be reached from
 every reachable state.
 
 Cover properties confirm that the colliding cases are reached: a held strongly
-ordered write, a slice full or at the threshold with an open line, a line
-waiting on a dependency, a merge report applied after its line's grant, a
-back-to-back merge that uses the forwarding, an entry reallocated while its
-line is in R0, and a write waiting for ``wr_ready``.
+ordered write, a slice full or at the threshold with an open line, a line in
+every entry of the pipeline model's slice, a line waiting on a dependency, a
+merge report applied after its line's grant, a back-to-back merge that uses
+the forwarding, an entry reallocated while its line is in R0, and a write
+waiting for ``wr_ready``. In the last run every cover is reached, the line in
+every entry 1,368 times.
 
 3 Results
 ---------
 
 The table gives the last ``make model`` run, with four threads on a 15-core
-machine that other jobs used at the same time. Four earlier runs of the
-message model took between 36 s and 46 s. Before its last change (the close
-request moved into the cycle of the hold check) the pipeline model had
-571,282 states and took between 79 s and 106 s.
+machine. Run times depend on the other jobs on the machine, and four earlier
+runs of the message model took between 36 s and 46 s.
 
 ==============  ==========  ==========  ===========  ======  ==============
 Model           States      State size  Rules fired  Time    Result
 ==============  ==========  ==========  ===========  ======  ==============
-wcb_message     1,011,547   343 bits    2,554,232    43 s    No error found
-wcb_pipeline    560,224     415 bits    1,558,192    89 s    No error found
+wcb_message     1,011,547   343 bits    2,554,232    30 s    No error found
+wcb_pipeline    560,224     290 bits    1,558,192    30 s    No error found
 ==============  ==========  ==========  ===========  ======  ==============
 
 Both models were cut down to stay well under five minutes. The message model
@@ -127,7 +127,10 @@ three writes, and without timers it uses two entries per slice so that three
 writes can fill a slice and leave the next one waiting. An earlier version of
 the pipeline model proved progress with timers too (the goal of an empty
 block), and that run took 290 s, so progress is now proved without timers
-only.
+only. The pipeline slice has three entries, so that three writes can fill it.
+With five entries the covers of a slice at the threshold with an open line,
+of a line in every entry and of a write waiting for ``wr_ready`` are not
+reached.
 
 The models leave out the parts below, and the testbench must cover them.
 
@@ -146,10 +149,12 @@ The models leave out the parts below, and the testbench must cover them.
 * Pipeline model: progress with timers running. It rests on the structure
   invariant and the count invariant, which hold in the timed runs, and on
   the progress proved without timers.
-* Pipeline model: with three writes the slice never holds more than three
-  lines, so the assertion that no write reaches a full slice cannot fire. A
-  run with a threshold of two shows this, because its cover of a write
-  waiting for ``wr_ready`` is never reached. Section 4 derives the margin.
+* Pipeline model: three writes can fill the three entries, but no fourth
+  write is left to reach the full slice, so the assertion that no write
+  reaches a full slice cannot fire in the committed run. Runs with two
+  entries test the threshold instead. With a threshold of zero the assertion
+  fires, and with the threshold of one it does not, so one is the smallest
+  safe threshold. Rule 7 of section 4 derives it.
 
 4 Rules fixed by the models
 ---------------------------
@@ -180,9 +185,11 @@ them, and the specification must state each of them as a rule.
    edge. IN1 loads from IN0 when IN1 is empty or its write leaves at the same
    edge.
 7. ``wr_ready`` is registered as "free entries after the edge greater than
-   three", and IN1 uses it in the next cycle. With this timing at most two
-   writes allocate after ``wr_ready`` falls (the one in S0 and the one loaded
-   into S0 at that edge), so the threshold of three leaves one entry spare.
+   one", counted after the allocation of that edge, and IN1 uses it in the
+   next cycle. With this timing at most one write allocates after
+   ``wr_ready`` falls (the one loaded into S0 at that edge), so with the
+   threshold of one every entry can hold a line and no write finds the slice
+   full.
 8. The close of the oldest open line at the threshold uses the free entries
    at the start of the cycle.
 9. A merge timer starts at allocation and is not restarted by a merge, so
@@ -209,7 +216,7 @@ capture in R0, the S2 forwarding and the threshold close are all needed.
 
 The dependency row never changes the pick. Both models pass unchanged when
 the pick ignores it (message model 1,011,547 states in 39 s, pipeline model
-560,224 states in 98 s). Every dependency points at an older line that was
+560,224 states in 29 s). Every dependency points at an older line that was
 closed no later than the allocation of the dependent line, and the last hit
 on that older line was in S0 before that allocation. By the time the dependent
 line has left its own S1 cycle, the older line is closed, has no write in S1
@@ -221,7 +228,7 @@ must list its survivors as equivalent.
 
 Removing the close request of a held strongly ordered write makes a write
 wait forever without timers in both models (message model 990,987 states in
-38 s, pipeline model 558,792 states in 110 s). The close request is therefore
+38 s, pipeline model 558,792 states in 27 s). The close request is therefore
 part of the progress argument and not only a way to shorten the hold.
 
 6 Counterexamples and testbench cases
@@ -241,14 +248,14 @@ changes from run to run.
 ======================  ================================  ========  =====  ==================================
 Run                     Broken rule                       States    Time   Check that failed
 ======================  ================================  ========  =====  ==================================
-wcb_message_fault1      strongly ordered write may hit    78,138    0 s    merge behind a strongly ordered write
-wcb_message_fault2      no hold in IN0                    132,682   2 s    merge behind a strongly ordered write
-wcb_message_fault3      rule 3 dropped                    80,341    1 s    strongly ordered write passed a write
-wcb_message_fault4      no close of the oldest open line  912,471   37 s   progress
+wcb_message_fault1      strongly ordered write may hit    75,995    1 s    merge behind a strongly ordered write
+wcb_message_fault2      no hold in IN0                    125,347   1 s    merge behind a strongly ordered write
+wcb_message_fault3      rule 3 dropped                    77,929    1 s    strongly ordered write passed a write
+wcb_message_fault4      no close of the oldest open line  912,471   29 s   progress
 wcb_pipeline_fault1     count rises at IN1 dispatch       10        0 s    count invariant
-wcb_pipeline_fault2     address and stream from entry     74,266    3 s    read of a freed entry's address
-wcb_pipeline_fault3     no S2 forwarding                  23,218    0 s    mask read of an unwritten entry
-wcb_pipeline_fault4     no threshold close                590,064   101 s  progress
+wcb_pipeline_fault2     address and stream from entry     82,222    1 s    read of a freed entry's address
+wcb_pipeline_fault3     no S2 forwarding                  48,275    0 s    mask read of an unwritten entry
+wcb_pipeline_fault4     no threshold close                590,064   30 s   progress
 ======================  ================================  ========  =====  ==================================
 
 Further runs with local edits, not kept in the files, show the remaining
@@ -258,12 +265,12 @@ entry valid fails the ownership check (1,430 states), and a steer without the
 count increment fails the count invariant (10 states). Fault 3 of the message
 model with the merge check removed fails the order check. Faults 1 and 2 of
 the pipeline model with the count invariant removed, or with the address read
-only from valid entries, fail the order check (5,426 states) and the address
-check (94,994 states).
+only from valid entries, fail the order check (32,126 states) and the address
+check (90,400 states).
 
-The traces and the testbench cases that they call for follow. Each trace is
-the one printed by the run listed above, and a repeated run may print another
-trace of the same fault.
+The traces and the testbench cases that they call for follow. Each trace was
+printed by a run of its fault, and a repeated run may print another trace of
+the same fault.
 
 ``+test=strong_own_lines`` (message fault 1). Three strongly ordered writes of
 stream 1 to byte 1 of line A arrive in a row. With the fault the second and
@@ -284,14 +291,14 @@ to line A in the same slice follows. With the fault line B stays open and
 line A leaves first. The testbench checks that line B leaves first.
 
 ``+test=threshold_close`` (message fault 4, pipeline fault 4, design review
-R12). In the pipeline trace a relaxed partial write of stream 1 opens line A
-in cycle 3, and a strongly ordered partial write of stream 0 opens line B in
-cycle 5, so the free entries fall to three and ``wr_ready`` falls. A relaxed
-write of stream 1 to line A arrives in cycle 4 and waits in IN1, although it
-would hit line A. Without the threshold close and without timers it waits
-forever. The testbench runs partial writes to one slice at the largest
-``MERGE_TIMEOUT`` and checks that the waiting write enters the slice long
-before the timeout.
+R12). In the pipeline trace a strongly ordered partial write of stream 1
+opens line A in cycle 3, and a relaxed partial write of stream 0 opens line B
+in cycle 4, so the free entries fall to one and ``wr_ready`` falls. A strongly
+ordered write of stream 1 to line B arrives in cycle 3 and waits in IN1 from
+cycle 5. Without the threshold close and without timers both lines stay open
+and the write waits forever. The testbench runs partial writes to one slice
+at the largest ``MERGE_TIMEOUT`` and checks that the waiting write enters the
+slice long before the timeout.
 
 ``+test=count_at_in1_load`` (pipeline fault 1, design review R1). A strongly
 ordered full line of stream 0 to the slice arrives in cycle 2, and a strongly

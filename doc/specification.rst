@@ -109,8 +109,9 @@ slice boundary.
 bit is set. With the bit clear, each write of the stream becomes a line of its
 own, closed at allocation and still ordered. ``MERGE_TIMEOUT`` gives the
 timer's load value in units of 16 core cycles. One ``OCCUPANCY`` register per
-slice reads its number of valid lines. The map and reset values are given in
-the Interface, section 3.
+slice reads the lines held in its entries, where a line picked for release
+no longer counts. The map and reset values are given in the Interface,
+section 3.
 
 3 Ordering
 ==========
@@ -148,8 +149,8 @@ The invariants are implemented by seven rules:
    close request for its stream arrives, or under rules 2 and 3. A full-line
    write (all 64 byte enables set) closes its line at allocation. In every
    cycle in which the free entries of the slice are at or below the
-   ``wr_ready`` threshold, the oldest open line closes, whether or not a write
-   is waiting.
+   ``wr_ready`` threshold (``READY_THRESHOLD``, one entry), the oldest open
+   line closes, whether or not a write is waiting.
 6. The pick reads registered state only. A line is eligible when it was closed
    at the start of the cycle, its dependency row is empty, no write to it is in
    the S1 register and the slice has an output credit. The oldest eligible
@@ -305,7 +306,9 @@ The pipeline has exactly the stalls and bypasses below.
 |        |             | own copy, while the other copies reload IN0 (section 4.5).   |
 +--------+-------------+--------------------------------------------------------------+
 | stall  | slice input | ``wr_ready`` is registered and falls when the free entries   |
-|        |             | are at or below the writes that can still arrive (three).    |
+|        |             | are at or below the writes that can still arrive. That is    |
+|        |             | one, the write in S0, which allocates in the cycle after its |
+|        |             | acceptance, so all ``ENTRIES`` entries (33) can hold lines.  |
 +--------+-------------+--------------------------------------------------------------+
 | stall  | pick        | No output credit. A slice has four credits, one for each     |
 |        |             | output queue line.                                           |
@@ -647,9 +650,12 @@ The pins are placed on the edges below.
 | ``in_data``, ``in_be``                       | the notch's horizontal inner edge    |
 |                                              | (the hub's lower edge)               |
 +----------------------------------------------+--------------------------------------+
-| ``in_addr``, ``in_stream``, ``in_relaxed``,  | the notch's horizontal inner edge,   |
-| ``in_valid``, ``in_ready``, ``core_clk``,    | between ``in_be`` and the inner      |
-| ``core_rst_n``                               | corner                               |
+| ``in_addr``                                  | the notch's horizontal inner edge,   |
+|                                              | between ``in_be`` and the inner      |
+|                                              | corner                               |
++----------------------------------------------+--------------------------------------+
+| ``in_stream``, ``in_relaxed``, ``in_valid``, | the notch's vertical inner edge,     |
+| ``in_ready``, ``core_clk``, ``core_rst_n``   | within 5 um of the inner corner      |
 +----------------------------------------------+--------------------------------------+
 | ``rel_``                                     | the upper long edge, above slices 2  |
 |                                              | and 3                                |
@@ -658,6 +664,12 @@ The pins are placed on the edges below.
 +----------------------------------------------+--------------------------------------+
 | ``scan_``, ``test_mode``                     | the lower edge of the right half     |
 +----------------------------------------------+--------------------------------------+
+
+Pins on M5 keep out of the columns of the top's M5 supply straps, so a row
+of them is slightly longer than its count at 0.48 um. The control pins stay
+in the upper 5 um of the vertical edge, because their wires climb the 2.8 um
+strip beside slice 4 to the hub, and 52 pins spread 25 um down that edge
+overflowed its global-route cells by 85.
 
 The release pins run from left to right at 0.48 um: ``rel_valid`` and
 ``rel_ready``, then each byte's eight data bits followed by its mask bit,
@@ -1132,10 +1144,10 @@ The ordering rules are model-checked with Murphi (rumur) by ``make model``,
 outside CI, in two models. The message model has two streams, two slices,
 three entries in each, two addresses and two bytes per line, and admits a
 write whenever an entry is free. The pipeline model runs IN0, IN1, the counts
-and one slice of five entries (the threshold of three plus two resident lines)
-cycle by cycle, with the stalls and bypasses of section 4.3 and no others. A
-transaction-level reference model predicts the memory image and checks each
-released line against rules 1 to 7.
+and one slice of three entries cycle by cycle, with the design's ``wr_ready``
+threshold of one and with the stalls and bypasses of section 4.3 and no
+others. A transaction-level reference model predicts the memory image and
+checks each released line against rules 1 to 7.
 
 The self-checking top-level testbench prints the figures below. The workload
 run has 32 streams of relaxed writes, with three lines in four written whole

@@ -97,12 +97,20 @@ released image equals the image of the last writes
 2.3 Register values in use
 --------------------------
 
-A register write reaches the core domain within 16 fabric cycles and 8 core
-cycles of its data phase. The model allows 16 fabric cycles and 12 core
-cycles (49.4 ns), and accepts either the old or the new value for a write
-accepted within that time. A reset of either domain brings back the reset
-values for one round trip of the crossing, taken as twice that time and
-counted from the release of the reset.
+A register write reaches the core domain within 16 fabric cycles plus 8 core
+cycles of its data phase. The model allows 16 fabric cycles plus 12 core
+cycles (54.1 ns at the default periods), and accepts either the old or the
+new value for a write accepted within that time. After a reset of either
+domain it accepts both the reset values and the values in use before the
+reset until twice that time (108.2 ns) after the reset is released.
+
+The Interface (section 7) bounds this round trip at 32 fabric cycles plus 16
+core cycles after ``in_ready`` or ``ahb_hreadyout`` rises again. ``in_ready``
+rises within 6 core cycles of the release, so the model's window covers the
+bound of a core reset. ``ahb_hreadyout`` may rise up to 6 fabric cycles after
+the release, so the bound of a fabric reset can end up to 5.6 ns after the
+model's window, and a design that takes the reset values that late fails the
+bench.
 
 2.4 Time bound
 --------------
@@ -117,7 +125,7 @@ A partial line is also held to a lower bound of 16 (*T* - 1) cycles, with *T*
 the smallest value that may have been in use, when nothing but its timer can
 have closed it. That excludes lines whose stream had a strongly ordered write
 after them, whose address had a later write, whose ``STREAM_ENABLE`` bit was
-not certainly set, and whose slice held *E* - 3 or more pending writes at any
+not certainly set, and whose slice held *E* - 1 or more pending writes at any
 time after their first write.
 
 2.5 Merge timer
@@ -265,7 +273,7 @@ Run                        Drives                                      Checks   
                            writes, each to another slice
 ``test=ordering``          directed cases: relaxed then strongly       exact line counts, drain without the        R1, R11,
                            ordered pairs across and within slices;     timeout, a lone line between 16 (*T* - 1)   R12, R17,
-                           one line written by two streams; merges;    and 16 (*T* + 1) + 32, *E* - 3 to *E*       R23
+                           one line written by two streams; merges;    and 16 (*T* + 1) + 32, *E* - 1 to *E*       R23
                            ``STREAM_ENABLE`` cleared and set;          lines in a slice that holds the port;
                            ``MERGE_TIMEOUT`` 0, 1 to 8 and 255; one    every rewrite leaves within the bound of
                            8-byte word rewritten every 10 cycles, 60   rule 5 of section 5.3 after the first
@@ -278,29 +286,31 @@ Run                        Drives                                      Checks   
                            slice nearly full at once; 900 random
                            writes with ``rel_ready`` pulsed and
                            stopped
-``test=slices``            232 partial lines, 29 in each slice,        every one of the 232 lines timed; exact     R12
+``test=slices``            248 partial lines, 31 in each slice,        every one of the 248 lines timed; exact     R12
                            closed by their timer; then for each        line counts and ``OCCUPANCY``; only the
                            slice: open lines of two streams, a         oldest open lines leave a nearly full
-                           strongly ordered write of one of them in    slice; *E* - 3 to *E* lines while the
-                           another slice, second writes to the         slice holds the port; the held full
-                           other's lines, 66 more lines, a rewrite     lines leave in acceptance order; the
-                           of every open line by other streams with    strongly ordered chain leaves in order
-                           ``rel_ready`` at random, strongly ordered   and drains; the 28 open lines leave
-                           writes, 150 writes to three lines by        within 200 cycles and before the
-                           streams in turn with ``rel_ready`` at       strongly ordered line; each full line
-                           random, 90 dependent lines with the         leaves after its whole chain
-                           release port stopped, then at random;
-                           48 full lines, then a chain of 48
-                           strongly ordered writes of one stream,
-                           each offered with the release port
-                           stopped until the slice holds the port;
-                           28 open partial lines of one stream and
-                           a strongly ordered full line of it; 28
-                           strongly ordered chains of 1 to 28 lines
-                           with a full line written after each, and
-                           28 with the full line written into an
-                           entry freed below the chain, each held
-                           with the release port stopped
+                           strongly ordered write of one of them in    slice; *E* - 1 to *E* lines while the
+                           another slice, second writes to the         slice holds the port; 600 cycles after the
+                           other's lines, 66 more lines, a rewrite of  first one-byte write, ``in_ready`` 0 with
+                           every open line by other streams with       writes still waiting and ``OCCUPANCY``
+                           ``rel_ready`` at random, strongly ordered   exactly *E*; the held full lines leave in
+                           writes, 150 writes to three lines by        acceptance order; the strongly ordered
+                           streams in turn with ``rel_ready`` at       chain leaves in order and drains; the 30
+                           random, 90 dependent lines with the         open lines leave within 200 cycles and
+                           release port stopped, then at random; 45    before the strongly ordered line; each
+                           one-byte relaxed writes to 45 lines, one    full line leaves after its whole chain
+                           per cycle, with the release port stopped;
+                           48 full lines, then a chain of 48 strongly
+                           ordered writes of one stream, each offered
+                           with the release port stopped until the
+                           slice holds the port; 30 open partial
+                           lines of one stream and a strongly ordered
+                           full line of it; 30 strongly ordered
+                           chains of 1 to 30 lines with a full line
+                           written after each, and 30 with the full
+                           line written into an entry freed below the
+                           chain, each held with the release port
+                           stopped
 ``test=registers``         reset values, read-back, sizes, address     exact read data, ``OCCUPANCY`` exact for
                            bits 1:0, unmapped and read-only            open lines and 0 when quiet, at most the
                            addresses, IDLE, BUSY, ``hsel`` 0 and       lines written while held
@@ -698,8 +708,8 @@ Three cases were therefore added at the end of the ``steer`` run, 44 in all.
 Each fills slice 1, 4 or 6 (copies A1, B0 and C0) with ``rel_ready`` at 0
 until the slice holds the inbound port, drains the block and sends the same
 fill again without the two writes that IN0 held. The last write then waits
-alone in IN1 while the slice holds 31 lines. Two lines leave the release
-port, the slice takes that write with 29 lines and is back at 30, and IN1 is
+alone in IN1 while the slice holds 33 lines. Two lines leave the release
+port, the slice takes that write with 31 lines and is back at 32, and IN1 is
 empty. Six relaxed writes for slices of the other copies must then be taken
 in consecutive cycles, because only a write that waits for its own slice
 stalls IN1 (Specification, section 4.3). A write for the full slice must
@@ -728,13 +738,16 @@ expected in cycle 26822, although IN1 stalls only for a write whose own
 slice has wr_ready at 0"). Slices 4 and 6 failed in the same way, at their
 writes for slices 5 and 7. Every line still left as the model predicted once
 ``rel_ready`` returned to 1. A monitor built apart from the project showed on
-the RTL in the tree that the slice holds 31 lines when the fill stops, that
-the hub's target clears at the edge where the slice takes the write, and that
-the six writes load IN1 in consecutive cycles. With one line released in place
-of two, the slice kept its write in IN1 and the case failed on that RTL too.
-With three, the slice was no longer nearly full and the check of the refused
-write failed. A change in the number of lines that a held slice keeps
+the RTL of that run, whose held slice kept 31 lines when the fill stopped,
+that the hub's target clears at the edge where the slice takes the write, and
+that the six writes load IN1 in consecutive cycles. With one line released in
+place of two, the slice kept its write in IN1 and the case failed on that RTL
+too. With three, the slice was no longer nearly full and the check of the
+refused write failed. A change in the number of lines that a held slice keeps
 therefore fails the cases rather than leaving them unable to see the fault.
+A held slice now keeps 33 lines, and the case still releases two, so the
+slice takes the write with 31 and is nearly full again at 32. The monitor and
+the faulted copy have not been run on this RTL.
 
 Coverage, mutants and the ``gatesim`` check have not been run with these
 cases, and the read pointer fault was not run again.
@@ -760,32 +773,33 @@ S2 bypass of slice 2 taken without a        seed 2   none, equivalent (see below
 write in S2
 Occupancy crossing loads its held word      seed 2   every run: the ``OCCUPANCY`` reads after
 while the acknowledge is still high                  power-up returned 0x3f
-Timer write of entry 32 of slice 4          seed 2   none, entry 32 never holds a line
+Timer write of entry 32 of slice 4          seed 2   not judged on the current RTL (below)
 misdirected
 Count of stream 25 in slice 0 falls in      seed 2   ``steer``: a strongly ordered full line of
 every cycle                                          stream 25 into the idle block was held
 Tick counter of slice 0 reset to 4          seed 2,  none, only the tick phase moves
                                             control
-Age flop of entries 21 and 31, entry 31     slice    none, entry 31 never holds a line
+Age flop of entries 21 and 31, entry 31     slice    not judged on the current RTL (below)
 always ahead
 ``s1_be[8]`` cleared in cycles without a    slice    none, equivalent (see below)
 write
-Bit 5 of ``occupancy - 1`` stuck at 0       slice    none, the count never exceeds 31
+Bit 5 of ``occupancy - 1`` stuck at 0       slice    not judged on the current RTL (below)
 Scan enable of the write clock gate of      slice    none in function, ``scan_en`` is 0
 data macro 6 stuck at 0
-Load condition of the stream of entry 31    slice,   none, entry 31 never holds a line
+Load condition of the stream of entry 31    slice,   not judged on the current RTL (below)
 inverted                                    control
 ==========================================  =======  ==========================================
 
-A slice never fills entries 31 and 32. Its ``wr_ready`` is registered and
-falls once 30 entries are valid, and only the write accepted in the cycle
-before can still reach S0, so at most 31 entries are valid. The slice takes
-its lowest free entry, so these are entries 0 to 30. A probe built apart from
-the project, which reads the entry state inside the design, recorded at most
-31 valid lines and entry 30 as the highest valid entry in every slice over
-all twelve runs. Mutants confined to entries 31 and 32, or to counts above
-31, therefore change nothing at the ports. Note that the Interface (section
-5.1) gives each slice *E* = 33 lines.
+Every entry of a slice can hold a line. Its ``wr_ready`` is registered and
+falls once 32 entries are valid, and only the write already in S0 can still
+allocate, so all 33 entries fill. The ``slices`` run checks this in every
+slice. The four survivors confined to entries 31 and 32, or to counts above
+31, come from draws on an RTL whose ``wr_ready`` fell at 30 valid entries.
+There a probe built apart from the project, which reads the entry state
+inside the design, recorded at most 31 valid lines and entry 30 as the
+highest valid entry in every slice over all twelve runs, so those mutants
+changed nothing at the ports. They have not been drawn again since every
+entry can hold a line.
 
 The S2 bypass mutant selects the forwarded mask whenever the stale S2 index
 equals the S1 index. With no write in S2, that mask is the merged mask of the
@@ -833,10 +847,11 @@ Higher entry always has the lower one ahead     9 of 12   11 of 12
 Stream compare of one entry stuck at 0          8 of 8    8 of 8
 ==============================================  ========  ========
 
-The faults left are those of the pair (29, 30) with entry 30 the older, which
-needs the slice at its threshold. The stream compare faults in every slice
-failed the workload or ``ordering`` run even before the cases, whereas the
-seed-2 mutant in slice 1 alone did not.
+The faults left were those of the pair (29, 30) with entry 30 the older,
+which the chain cases of that bench, with chains of at most 28 lines, did not
+reach. The stream compare faults in every slice failed the workload or
+``ordering`` run even before the cases, whereas the seed-2 mutant in slice 1
+alone did not.
 
 The checks were then run by ``signoff`` with the new cases. The results are
 listed below.
@@ -899,9 +914,6 @@ one reading.
 - The core domain stays in reset for at least four edges after the assertion
   (Interface, section 7.1), which the bench reads as ``in_ready`` and
   ``rel_valid`` at 0 after the first four edges of every core reset.
-- A fabric reset is held for at least four ``fabric_clk`` edges, as section
-  2.1 of the Interface asks. Only the core reset is stated for pulses shorter
-  than a cycle, so only the core reset is pulsed for half a cycle.
 
 6.2 Merging into a full line
 ----------------------------
@@ -909,18 +921,22 @@ one reading.
 Section 5.2 closes a line when its mask becomes all ones, but the mask is
 merged two stages after the address compare. The model therefore accepts a
 write that joins a line within two cycles of the write that filled it, and at
-any distance when a strongly ordered write was pending or a slice held *E* - 3
-or more pending writes when the filling write was accepted, since either can hold
-that write while later ones catch up.
+any distance when a strongly ordered write was pending or a slice held *E* - 1
+or more pending writes when the filling write was accepted, since either can
+hold that write while later ones catch up.
 
 6.3 Occupancy
 -------------
 
-``OCCUPANCY`` counts valid lines. An open line is counted for certain, so
-counts of open lines are checked exactly. Whether a closed line that waits in
-the slice's output queue still counts is not stated, so counts taken while the
-release port is stopped are checked only against the number of lines written,
-and against *E* - 3 to *E* while a full slice holds the port.
+``OCCUPANCY`` counts the lines held in the entries of a slice, and a line
+picked for release no longer counts (Interface, section 3). An open line stays
+in its entry, so counts of open lines are checked exactly. The model does not
+predict when a closed line is picked, so counts taken while closed lines wait
+with the release port stopped are checked only against the number of lines
+written, and against *E* - 1 to *E* while a full slice holds the port. A slice
+filled with one-byte lines behind a stopped release port must read exactly
+*E* once its output queue and the release buffer are full, because no line
+can then be picked.
 
 7 Not checked
 =============
@@ -937,10 +953,14 @@ The testbench leaves the items below unchecked.
   the Interface fixes it.
 - The order of unrelated lines is checked only for the held lines of the
   ``slices`` run (section 6.1).
-- The chain cases of the ``slices`` run pair every two of entries 0 to 28 in
-  both orders of age. Entries 29 and 30 fill only while the slice stops
-  taking writes, so their pairs are reached by the nearly full cases alone.
-  Entries 31 and 32 never hold a line (section 5).
+- The chain cases of the ``slices`` run pair every two of entries 0 to 30 in
+  both orders of age. Entries 31 and 32 fill only as the slice reaches its
+  threshold, so their pairs are reached only by the nearly full cases and the
+  case that fills every entry.
+- A reset pulse shorter than a cycle is allowed for either domain (Interface,
+  sections 2.1 and 7), but only the core reset is pulsed for half a cycle.
+  The shortest fabric reset of the bench spans six ``fabric_clk`` rising
+  edges.
 - The phase of the merge timer tick after a core reset is not stated in the
   Interface, so only the timer bounds of section 2.4 are checked.
 - What ``OCCUPANCY`` reads while the core domain is in reset is not stated in

@@ -70,10 +70,7 @@ extraction rules), at commit 96a74cb. The own checks pass on it except
 utilization (53.04% against 52 +/- 1%, since the ECO adds cells in the
 frozen outline). The top's ECO is not done: the top is not routed.
 `make handoff` gathers the slice's views of both states; the top's are
-missing. A probe of the testbench found that a slice never puts a line
-into entries 31 and 32: `wr_ready` falls at 30 valid entries, so at most 31
-of the 33 entries of the Interface hold a line. Mutants in those entries
-survive. This is listed in `signoff/pending` and is not fixed.
+missing.
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
