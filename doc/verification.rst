@@ -100,17 +100,16 @@ released image equals the image of the last writes
 A register write reaches the core domain within 16 fabric cycles plus 8 core
 cycles of its data phase. The model allows 16 fabric cycles plus 12 core
 cycles (54.1 ns at the default periods), and accepts either the old or the
-new value for a write accepted within that time. After a reset of either
-domain it accepts both the reset values and the values in use before the
-reset until twice that time (108.2 ns) after the reset is released.
+new value for a write accepted within that time. The 4 core cycles beyond
+the Interface's figure are a known weakness of the model, because a design
+that took up to 12 core cycles would still pass.
 
-The Interface (section 7) bounds this round trip at 32 fabric cycles plus 16
-core cycles after ``in_ready`` or ``ahb_hreadyout`` rises again. ``in_ready``
-rises within 6 core cycles of the release, so the model's window covers the
-bound of a core reset. ``ahb_hreadyout`` may rise up to 6 fabric cycles after
-the release, so the bound of a fabric reset can end up to 5.6 ns after the
-model's window, and a design that takes the reset values that late fails the
-bench.
+After a reset of either domain, the model accepts both the reset values and
+the values in use before the reset until 32 fabric cycles plus 16 core cycles
+(98.8 ns) after ``in_ready`` or ``ahb_hreadyout`` rises again, as the
+Interface (section 7) states. When a fabric reset is asserted less than 16
+fabric cycles plus 8 core cycles after the data phase of a register write,
+the value that the write replaced is accepted until the same time.
 
 2.4 Time bound
 --------------

@@ -124,13 +124,15 @@ endclass
 // =============================================================================
 // A register change reaches the core domain only after a crossing delay, and
 // a reset of either domain brings back the reset values for a while. Every
-// value that may still be in use is kept until its expiry time.
+// value that may still be in use is kept until its expiry time, with the data
+// phase of the register write that replaced it.
 class wcb_config_history;
   bit [31:0] enable;
   bit [7:0]  timeout;
   bit [31:0] old_enable[$];
   bit [7:0]  old_timeout[$];
   realtime   old_expiry[$];
+  realtime   old_written[$];
   realtime   forever_time;
 
   function new();
@@ -139,20 +141,38 @@ class wcb_config_history;
     forever_time = 1.0e15;
   endfunction
 
-  // New fabric value, the old one in use until the given time
-  function void change(bit [31:0] new_enable, bit [7:0] new_timeout, realtime expiry);
-    old_enable.push_back(enable);
-    old_timeout.push_back(timeout);
+  function void keep(bit [31:0] kept_enable, bit [7:0] kept_timeout, realtime written, realtime expiry);
+    old_enable.push_back(kept_enable);
+    old_timeout.push_back(kept_timeout);
     old_expiry.push_back(expiry);
+    old_written.push_back(written);
+  endfunction
+
+  // New fabric value from a reset, the old one in use until the given time
+  function void change(bit [31:0] new_enable, bit [7:0] new_timeout, realtime expiry);
+    keep(enable, timeout, -forever_time, expiry);
+    enable  = new_enable;
+    timeout = new_timeout;
+  endfunction
+
+  // New fabric value from a register write whose data phase ended at the given time
+  function void write(bit [31:0] new_enable, bit [7:0] new_timeout, realtime written, realtime expiry);
+    keep(enable, timeout, written, expiry);
     enable  = new_enable;
     timeout = new_timeout;
   endfunction
 
   // A value that may be in use until the given time, fabric value unchanged
   function void allow(bit [31:0] extra_enable, bit [7:0] extra_timeout, realtime expiry);
-    old_enable.push_back(extra_enable);
-    old_timeout.push_back(extra_timeout);
-    old_expiry.push_back(expiry);
+    keep(extra_enable, extra_timeout, -forever_time, expiry);
+  endfunction
+
+  // Values replaced by writes whose data phase ended after the given time
+  // may stay in the core domain until a reset settles
+  function void hold_replaced(realtime since);
+    foreach (old_written[index])
+      if (old_written[index] > since)
+        old_expiry[index] = forever_time;
   endfunction
 
   // Gives an expiry to values held while a reset is asserted
@@ -168,6 +188,7 @@ class wcb_config_history;
         old_enable.delete(index);
         old_timeout.delete(index);
         old_expiry.delete(index);
+        old_written.delete(index);
       end
   endfunction
 

@@ -45,6 +45,7 @@ module wcb_tb;
   real     core_drive    = 0.2 * 1.176;
   realtime config_delay  = 0;
   realtime round_trip    = 0;
+  realtime write_loss    = 0;
   string   test_name     = "workload";
   int      seed          = 1;
 
@@ -56,6 +57,10 @@ module wcb_tb;
   // Time of the latest rising edge, set before any process sees the edge
   realtime core_rise   = -1.0;
   realtime fabric_rise = -1.0;
+
+  // Time of the latest rise of each port's ready
+  realtime in_ready_rise  = -1.0;
+  realtime hreadyout_rise = -1.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -275,6 +280,7 @@ module wcb_tb;
           core_resetting    = 1'b0;
           ready_after_reset = core_release_edges;
           first_ready_taken = in_valid;
+          model.settings.allow(WCB_ENABLE_RESET, WCB_TIMEOUT_RESET, in_ready_rise + round_trip);
         end
         else if (core_release_edges >= 6) begin
           fail($sformatf("in_ready still 0 %0d edges after core_rst_n rose", core_release_edges));
@@ -374,6 +380,9 @@ module wcb_tb;
   always @(in_ready)
     check_edge("in_ready", core_rise, "core_clk");
 
+  always @(posedge in_ready)
+    in_ready_rise = $realtime;
+
   always @(rel_valid)
     check_edge("rel_valid", core_rise, "core_clk");
 
@@ -382,6 +391,9 @@ module wcb_tb;
 
   always @(ahb_hreadyout)
     check_edge("ahb_hreadyout", fabric_rise, "fabric_clk");
+
+  always @(posedge ahb_hreadyout)
+    hreadyout_rise = $realtime;
 
   always @(ahb_hrdata or ahb_hresp)
     check_edge("ahb_hrdata or ahb_hresp", fabric_rise, "fabric_clk");
@@ -454,6 +466,7 @@ module wcb_tb;
           fabric_resetting   = 1'b0;
           fabric_ready_cycle = fabric_cycle;
           ready_after_fabric = fabric_release_edges;
+          model.settings.settle(hreadyout_rise + round_trip);
         end
         else if (fabric_release_edges >= 6) begin
           fail($sformatf("ahb_hreadyout still 0 %0d edges after fabric_rst_n rose", fabric_release_edges));
@@ -513,7 +526,7 @@ module wcb_tb;
         default: ;
       endcase
       if (transfer.addr[11:2] <= 10'h001)
-        model.settings.change(reg_enable, reg_timeout, $realtime + config_delay);
+        model.settings.write(reg_enable, reg_timeout, $realtime, $realtime + config_delay);
       if (trace)
         $display("wcb_tb: core cycle %0d: register 0x%03h written with 0x%08h", core_cycle, transfer.addr, transfer.wdata);
     end
@@ -736,7 +749,6 @@ module wcb_tb;
   task automatic core_reset_release();
     core_rst_n         = 1'b1;
     core_release_edges = 0;
-    model.settings.allow(WCB_ENABLE_RESET, WCB_TIMEOUT_RESET, $realtime + round_trip);
   endtask
 
   task automatic fabric_reset_assert();
@@ -746,13 +758,17 @@ module wcb_tb;
     fabric_release_edges = 0;
     fabric_reset_count++;
     fabric_first_taken   = -1;
+
+    // A register write less than write_loss before the assertion may never
+    // reach the core domain, so the value it replaced stays allowed until
+    // the reset values are taken.
+    model.settings.hold_replaced($realtime - write_loss);
     model.settings.change(WCB_ENABLE_RESET, WCB_TIMEOUT_RESET, model.settings.forever_time);
   endtask
 
   task automatic fabric_reset_release();
     fabric_rst_n         = 1'b1;
     fabric_release_edges = 0;
-    model.settings.settle($realtime + round_trip);
   endtask
 
   // Asserted a quarter into a core cycle
@@ -829,7 +845,8 @@ module wcb_tb;
     trace = $test$plusargs("trace");
     random       = new(seed);
     config_delay = 16.0 * fabric_period + 12.0 * core_period;
-    round_trip   = 2.0 * config_delay;
+    round_trip   = 32.0 * fabric_period + 16.0 * core_period;
+    write_loss   = 16.0 * fabric_period + 8.0 * core_period;
     $display("wcb_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
 
     // Both resets for more than ten cycles of each clock, with the clocks running
