@@ -67,6 +67,10 @@ Run  Record                   ENTRIES  Queue    Stage  Parasitics  WNS     TNS  
 30   slice_run30              33       4        grt    G           +3.3    0         -2.6    0         --     --     28,857
 30   slice_run30              33       4        route  --          --      --        --      0         0      --     28,857
 30   slice_run30              33       4        final  X           +31.8   0         +8.7    0         0      7,718  28,993
+31   slice_run31              33       4        cts    G           +1.1    0         -9.4    --        --     --     28,670
+31   slice_run31              33       4        grt    G           -1.7    --        +8.4    0         --     --     28,882
+31   slice_run31              33       4        route  --          --      --        --      0         5      --     29,157
+31   slice_run31              33       4        final  X           +12.1   0         +8.2    0         0      --     29,195
 E1   slice_eco1               33       4        grt    G           +26.4   0         +10.0   11,776    --     --     33,805
 E2   slice_eco2               33       4        final  X           +12.8   0         +6.1    0         0      --     --
 E3   slice_eco2               33       4        final  X           +7.0    0         +0.7    0         0      --     --
