@@ -29,7 +29,7 @@ proc routed_nets {} {
 
 # A pin among wires from an earlier session can have no access point
 # (DRT-1231). Its net loses its wires too, and the router starts again.
-proc route_with_retries {report tag} {
+proc route_with_retries {report tag {iterations 16}} {
   global signal_layers clock_layers
   set block [ord::get_db_block]
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -37,7 +37,7 @@ proc route_with_retries {report tag} {
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
+      detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {

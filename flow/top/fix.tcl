@@ -115,11 +115,11 @@ swap_slices $::route_master_name wcb_slice
 # run 37 the route of the 12,689 changed nets among the wires that stayed
 # stopped twice on a pin without access point (DRT-1231) and then read
 # 99,595 and 69,388 violations after two rounds, where the route stage's
-# whole route had read 39,711 and 15,307. This whole route has not yet run
-# on the top. Fillers follow in a session of their own (fill.tcl), as after
-# the route stage.
+# whole route had read 39,711 and 15,307. The router stops after as many
+# rounds as in the route stage. Fillers follow in a session of their own
+# (fill.tcl), as after the route stage.
 set routed [routed_nets]
 destroy_wires $routed
 puts "fix: wires of [llength $routed] nets removed for the route"
-route_with_retries $build/fix_drc.rpt fix
+route_with_retries $build/fix_drc.rpt fix $route_iterations
 write_db $build/fix_unfilled.odb
