@@ -67,6 +67,10 @@ proc late_slew_pins {} {
 set late_nets [dict create]
 foreach pin [late_slew_pins] {
   set iterm [$block findITerm $pin]
+  # Bus indices of register names are escaped in the database
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  }
   if {$iterm eq "NULL"} {
     utl::error FLW 90 "slew violator $pin is not an instance pin"
   }
