@@ -243,6 +243,12 @@ Run  Record                Stage   Parasitics  WNS      TNS       Hold    Overfl
 37   top_run37             grt     G           -124.5   -542      -21.7   0         --      129,748  48,573
 37   top_run37             repair  G           -16.8    -23       +2.3    --        --      129,828  49,188
 37   top_run37             route   --          --       --        --      --        1,370   --       49,188
+38   top_run38             place   P           +26.3    0         +8.5    --        --      128,351  --
+38   top_run38             cts     G           -10.5    --        -22.5   yes       --      --       49,108
+38   top_run38             grt     G           -118.2   --        -26.2   0         --      --       49,219
+38   top_run38             repair  G           -66.1    --        +9.8    --        --      --       49,764
+38   top_run38             route   --          --       --        --      --        6,570   --       49,764
+38   top_run38             final   X           -107.4   --        -17.4   --        6,570   --       49,764
 ===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -351,3 +357,10 @@ half's gathers get risers in the release strip. Its global route is the
 first of the top without overflow, and its route row counts the router's
 violations after its fifth round. Trial 37x, on slice models from the
 slice's global routes, has no row.
+
+Run 38 is the flow on the views of slice run 31, with the inbound pins on
+both inner edges of the notch (``runs/top_run38.rst``). Its final row is
+the extraction of the route stage's database, which was judged by sign-off
+without the fix stage. Trials 38t (slice views from the slice's placement
+and global routes) and 38f (the fix stage on run 38's routed database)
+have no row.

@@ -36,7 +36,8 @@ def level_drops(path, design):
     check = report.get("checks", {}).get("ir")
     if check is None or "ir" in report.get("not_run", []):
         fail(f"{path} has no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # An open check ran and failed under a pending row
+    if check.get("status") not in ("pass", "fail", "open"):
         fail(f"the ir check in {path} did not run ({check.get('status')})")
 
     figures = dict(report.get("figures", {}))

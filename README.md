@@ -11,13 +11,13 @@ notched 2:1 outline.
 
 ![Routed slice](runs/wcb_slice_route.png)
 
-The routed slice (run 30): eight data SRAMs along the bus edge with their
+The routed slice (run 30, whose floorplan run 31 keeps): eight data SRAMs along the bus edge with their
 pin channels, the two mask copies at the far edge behind data SRAMs 0 and
 7, flops in dark blue and logic in light blue.
 
 ![Top after its detailed route](runs/wcb_top_route.png)
 
-The top of run 37 after its detailed route (1,370 violations left), cells
+The top of run 38 after its detailed route (6,570 violations left), cells
 only: the eight slices, the notch at the lower left, the hub between the
 notch and the upper slice row, the gather channel between the right-hand
 rows, the lower channel and the release strip along the upper edge.
@@ -25,51 +25,47 @@ rows, the lower channel and the release strip along the upper edge.
 ## Status
 
 The design is **not signed off**. The slice has passed its own whole
-`signoff` run at its target utilization; the top has not.
+`signoff` run; its kit-update ECO and the top have not.
 
-The slice (run 30, `runs/slice_run30.rst`) gave **SIGNOFF PASS** for
-`wcb_slice` (28 checks, setup +32.8 ps at SS and hold +8.5 ps at FF in the
-functional mode) with its outline redrawn at 52% from run 27's measured
-cell area: 157.896 by 96.12 um (15,177 um2, within the 15,200 um2 goal),
-utilization 51.98% (own check). Repair keeps 25 to 30 ps of setup for the
-kit update, and `scripts/kit_update.py` measured its wire capacitance at
-21.3 ps of setup on that database (+31.8 to +10.5 ps). The project's scan
-shift, four-state simulation, SLVT share and utilization checks pass on it.
+The slice (run 31, `runs/slice_run31.rst`) gave **SIGNOFF PASS** for
+`wcb_slice` (29 checks, setup +11.6 ps at SS and hold +8.5 ps at FF in the
+functional mode), 157.896 by 96.12 um (15,177 um2, within the 15,200 um2
+goal), utilization 52.14% (own check). Every slice now holds a line in all
+33 entries: `wr_ready` falls when one entry or none is free, the one write
+that can still reach S0. The testbench's `slices` run requires 33 lines in
+every slice behind a stopped release port (it read 31 on the RTL of run
+30). The final trim stopped at +12.1 ps on the SRAM read paths to
+`out_data`, so the slice keeps 12 ps of setup for the kit update where
+closure aims at 25 ps. The project's scan shift, four-state simulation,
+SLVT share and utilization checks pass on it.
 
-The top is not signed off and has no final database. Its global route keeps
-15% of each layer back, as the slice's does. IN1 is held in one copy for
-each slice column and the release buffer's read pointer in eight copies
-(reviewed first, rows R35 to R43 of the design review, and covered by the
-extended `steer` run); the flow buffers the feed in the column channel,
-raises the outputs of every column's gather over its upper slice to a
-buffer in the strip above it, keeps the release cells in their strip and
-puts the inbound control pins on the hub's lower edge. The repair and fix
-stages build the global router's grid on the slice's route view, as the
-global route does. Top run 37 (`runs/top_run37.rst`) is the first global
-route of the top without overflow; its detailed route ended its fifth round
-at 1,370 violations (39,711 after the first), along the bus edges of the
-upper slice row. On its extraction before the fix stage, setup read -69.5
-ps on the release buffer's slot flops, hold -20.1 ps and the core skew
-across the hierarchy 104.4 and 115.4 ps. The fix stage (repair on the
-extracted routes, then a route of the changed nets) now runs through its
-incremental global route, where on run 34's database it had stayed in maze
-routing for up to 45 minutes; but its detailed route of the 12,689 changed
-nets among the wires that stay read 99,595 and 69,388 violations after two
-rounds and did not end, so the top has no final database yet. The top's own cell count (32,958 at
-synthesis, about 49,200 after repair on the global routes) is far above the
-18,000 of the requirements.
+The slice's kit-update ECO (`make slice-kit-eco`) on run 31 replaced all
+2,316 banned `HB4xp67` and routed without violations, but its extraction
+with the updated rules reads setup -455.4 ps on three `out_data` outputs
+and hold -19.6 ps at FF (flow report, `runs/slice_eco3.rst`): the
+legalization after the replacement moved the output inverter of
+`out_data[209]` 18 um from its flop and pin. A second pass of the ECO's fix
+stage stopped in detailed placement beside those flops. The ECO of run 30's
+slice (ECO 5, `runs/slice_eco2.rst`, commit 96a74cb) had passed; the
+present slice has no signed-off ECO.
 
-The kit update is scripted (`scripts/kit_update.py`, with a test of broken
-inputs in CI). The slice's ECO (`make slice-kit-eco`, `runs/slice_eco2.rst`,
-ECO 5) replaces each of the 2,219 banned `HB4xp67` by two RVT `BUFx2`,
-repairs hold, routes the slice again, repairs slew, setup and hold on its
-own extracted routes and routes once more. It gave **SIGNOFF PASS** for
-`wcb_slice_eco` (30 checks, its figures compared with those recorded in
-`runs/signoff.csv`; setup +6.9 ps and hold +7.3 ps on the updated
-extraction rules), at commit 96a74cb. The own checks pass on it except
-utilization (53.04% against 52 +/- 1%, since the ECO adds cells in the
-frozen outline). The top's ECO is not done: the top is not routed.
-`make handoff` gathers the slice's views of both states; the top's are
+The top (run 38, `runs/top_run38.rst`) has its inbound pins on both inner
+edges of the notch: data, byte enables and address on the hub's lower edge,
+control, `core_clk` and `core_rst_n` in the upper 5 um of the vertical
+edge. Its global route has no overflow with 15% of each layer kept back,
+but the detailed route ended its fifth round at 6,570 violations, all in
+the strip below the bus edges of slices 0 and 1 (run 37: 1,370 there), and
+the cause of the rise was not found. Its final database was written from
+the route stage's database without the fix stage, to give the top's first
+whole sign-off run since run 25: setup -107.4 ps at SS on the release
+buffer's slot flops (run 25: -1.644 ns), hold -17.4 ps at FF, 368 pins
+over the slew limit at SS, 127 LVS shorts from the router's violations;
+see the table. The fix stage (repair on the extraction, then every net
+routed again) ran as a trial on the same database: its repair reached
+-34.9 ps setup and +10.0 ps hold (estimates). The top's own cell count
+(30,898 counted by sign-off at synthesis, 49,764 after the repair stage) is
+far above the 18,000 of the requirements. The top's ECO is not done: there
+is no frozen top. `make handoff` gathers the slice's views; the top's are
 missing.
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
@@ -79,6 +75,8 @@ report, a review finding or a failing test, named in its commit.
 ## Targets and measured results
 
 Each figure names the run behind it. Runs are listed in `runs/runs.rst`.
+Slice run 31 and its ECO 6 ran at commit d09b5a6, top run 38 at commit
+6eb0a78.
 Timing figures at placement use ideal clocks and the SS corner with 5%
 derate and the specification's uncertainty; figures on paths through an
 SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
@@ -90,27 +88,27 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Full-line release rate | one line per cycle | 1,000 lines per 1,000 cycles | testbench `+test=latency`, commit 110e42e |
 | Data-then-flag throughput | recorded | 673.2 writes per 1,000 cycles (676.2 at commit a32b88c) | testbench `+test=flagged,strong`, commit 207270b |
 | Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=flagged,strong`, commit a32b88c |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passed; top 30 of 30 mutants (20 of 20 in control logic), 28 of 30 in a second draw (seed 2); slice 26 of 30 | `signoff --only mutants`, commit 3d19cc1 |
-| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) | slice runs 23e, 23r, 26, 27 and 30, `signoff` (gatesim), commits 65fa603, 23e5ed9, 9e8d95c, 4744cc3 and de0aee4 |
-| Slice size | about 24,000 cells and 10 macros | 25,437 placed cells with scan, 10 macros (ENTRIES = 33), with the AND-OR gates of five inputs or more left out of mapping; 28,705 after the tree and its repair, 28,993 in the final database | slice run 30, commit de0aee4 |
-| Slice utilization | 52% | 51.98% in the final database (own check, passed; run 27: 57.50%) | slice run 30, commit de0aee4 |
-| Slice outline | at most 15,200 um2 (locked goal) | 15,177 um2 (157.896 by 96.12 um) | slice run 30, `signoff` (goals), commit de0aee4 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines and branches 100%; top 30 of 30 mutants (20 of 20 in control logic); slice 93.3% of its draw (control logic 100%) | `signoff --only coverage,mutants`, commit c6f55a9; slice run 31 |
+| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) on slice run 31 and on top run 38 | `signoff` (gatesim), slice run 31 and top run 38 |
+| Slice size | about 24,000 cells and 10 macros | 25,808 cells at synthesis (sign-off), 25,422 placed with scan, 10 macros (ENTRIES = 33); 28,670 after the tree and its repair, 29,195 in the final database | slice run 31, `runs/slice_run31.rst` |
+| Slice utilization | 52% | 52.14% in the final database (own check, passed) | slice run 31 |
+| Slice outline | at most 15,200 um2 (locked goal) | 15,177 um2 (157.896 by 96.12 um) | slice run 31, `signoff` (goals) |
 | Slice setup at placement | within about 5% of the period (-59 ps) | 0.0 ps on global-route parasitics | slice runs 20 and 22 |
-| SLVT share, slice | at most 28% of cells | 1.5% (427 of 28,993 cells) after the swaps and the trim (own check) | slice run 30 |
-| SLVT share, top | at most 28% of cells | 0.3% (100 of 39,779 cells) (own check) | top run 25 |
-| Channels between slices | at most 10 um | widest 9.72 um (own check) | top run 25 |
-| Slice after the clock tree | no negative slack | -5.1 ps setup on global-route parasitics after the tree's repair, +3.3 ps after the repair at SS on the global routes, no overflow | slice run 30, `runs/slice_run30.rst` |
-| Slice routing | no DRC error | 0 detailed-route violations after the route stage and after the fix stage; `signoff` routing, LVS and DRC passed | slice run 30, `runs/slice_run30.rst`, commit de0aee4 |
-| Slice timing, routed | no negative slack, 25 ps of setup kept for the kit update | +31.8 ps setup at SS and +8.7 ps hold at FF on the extraction (flow report); `signoff` +32.8 ps and +8.5 ps, clocks and electrical passed in both modes; with the kit update's wire capacitance +10.5 ps (21.3 ps lost, `make kit-timing-slice`) | slice run 30, `runs/slice_run30.rst`, commit de0aee4 |
-| Top's own size | about 18,000 cells | 32,958 cells and 8,708 flops at synthesis with IN1 in six copies and the read pointer in eight (run 30, three copies: 29,197), 49,197 after the clock tree and its repair, 50,477 after repair on the global routes (see `signoff/pending`) | top runs 32 and 36, `runs/top_run32.rst`, commit 2711b94 |
-| Top setup at placement | within about 5% of the period (-59 ps) | +22.2 ps after placement repair (ideal clocks); run 31: -56.4 ps on the release outputs | top run 37, `runs/top_run37.rst` (run 36: +22.2 ps) |
-| Top scan chains | 33 chains, 32 through the slices | stitched: 5,563 scan flops (5,417 on `core_clk` in chains 0 to 31, 146 on `fabric_clk` in chain 32), 10 synchronizer flops off scan; scan shift (33 chains, 4,068 cycles) and four-state simulation passed on the final netlists of top run 25 and slice run 23r, and on slice run 27's final netlist alone (own checks) | top run 25, `runs/top_run25.rst`, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 37: setup +2.4 ps after the clock stage's repair; global route with 15% of each layer kept back: no overflow, setup -124.5 ps and hold -21.7 ps after the balance, -16.8 ps (two scan-in paths of chains 0 and 1) and +2.3 ps after repair on the routes; detailed route 39,711, 15,307, 13,545, 3,174 and 1,370 violations after rounds 0 to 4, along the bus edges of the upper slice row; extracted before the fix stage: setup -69.5 ps, hold -20.1 ps. Run 36: overflow 106; run 34: detailed route 1,482 after round 4; run 31 with every track counted: 96,722 and 74,051 after rounds 0 and 1 | top runs 37, 36, 34 and 31, `runs/top_run37.rst`, `runs/top_run32.rst`, `runs/top_run31.rst` |
-| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | run 31's grid (no halo around the slices) on run 30's placement flow, own grid analysis at TT with 233 mW assumed: 2.67% VDD at IN0's clock gates before the tree, 1.84% VSS (estimate); on run 31's clock tree 2.54% VDD and 2.32% VSS at slice centres, where the analysis lumps each slice's current (estimate); run 30, own grid analysis at TT with 233 mW assumed: 2.67% VDD, 4.73% VSS against the notch's edge (estimate); run 25: own grid analysis at TT with 227 mW assumed: 2.11% VDD, 1.97% VSS (estimate); `signoff` IR alone on the workload: 5.59% VDD, 3.44% VSS in the gather channel; split with the slice 5.82% (own check, missed) | top runs 31, 30 and 25, `runs/top_run31.rst`, `runs/top_run30.rst`, `runs/top_run25.rst` |
-| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 30: passed in both modes at SS and FF (setup +32.8 ps, hold +8.5 ps); top run 25: setup -1.644 ns at SS (the `scan_en` bound), hold -61.9 ps at SS and -65.7 ps at TT | slice run 30, top run 25, `signoff` (slack), commits de0aee4 and 7de746b |
-| Core skew across the hierarchy | at most 100 ps | run 37: 73.9 ps at SS and 84.9 ps at FF on the global routes after the balance, 104.4 ps and 115.4 ps on the extraction after the detailed route (flow report, missed); run 25 flat over all 64,718 core sinks with both levels' parasitics 115.6 ps at SS (own check, missed) | top runs 37 and 25, `runs/top_run37.rst`, `runs/top_run25.rst` |
-| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 5: no banned instance (own check; 2,219 in the frozen database), 3,021 cells added, 0 removed, 2,279 resized, 2,983 moved, 28,555 nets rerouted, pins, pin order, outline and logic unchanged; setup +6.9 ps and hold +7.3 ps on the updated extraction rules, **SIGNOFF PASS** (30 checks); SLVT 1.6%, scan shift and four-state passed, utilization 53.04% (own check, missed) | slice ECO 5, `runs/slice_eco2.rst`, `signoff` on `signoff/wcb_slice_eco.toml`, commit 96a74cb |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 30: all passed, **SIGNOFF PASS** for `wcb_slice` (DRC on the 36 of 150 windows that the command samples; power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 25: crossings, power and gate-level simulation passed, IR drop 3.44% on VSS (at most 2.5%), DRC 21 rules on M3 to M7, LVS 133 shorts, routing the router's violations; equivalence and RTL pass on its netlist with the slice scan inputs held at 0 | slice run 30, top run 25, `signoff`, commits de0aee4, 7de746b and d6ddbe4 |
+| SLVT share, slice | at most 28% of cells | 1.9% (564 of 29,195 cells) after the swaps and the trim (own check) | slice run 31 |
+| SLVT share, top | at most 28% of cells | 0.3% (149 of 49,764 cells after the repair stage, flow report); run 25: 0.3% (own check) | top runs 38 and 25 |
+| Channels between slices | at most 10 um | widest 9.72 um (own check) | top run 38 |
+| Slice after the clock tree | no negative slack | +1.1 ps setup after the tree's repair, -1.7 ps on the global routes and +24.0 ps after the repair at SS on them, no overflow | slice run 31, `runs/slice_run31.rst` |
+| Slice routing | no DRC error | 5 violations after the route stage, 0 after the fix stage's whole route; `signoff` routing, LVS and DRC passed | slice run 31, `runs/slice_run31.rst` |
+| Slice timing, routed | no negative slack, 25 ps of setup kept for the kit update | +12.1 ps setup at SS and +8.2 ps hold at FF on the extraction after the trim (flow report; the trim stops on the SRAM read paths to `out_data`, so 25 ps are not kept); `signoff` +11.6 ps and +8.5 ps, clocks and electrical passed in both modes | slice run 31, `runs/slice_run31.rst` |
+| Top's own size | about 18,000 cells | 30,898 cells counted by `signoff` size at synthesis (32,966 with buffers and ties, 8,708 flops) with IN1 in six copies and the read pointer in eight, 49,108 after the clock tree and its repair, 49,764 after repair on the global routes (see `signoff/pending`) | top run 38, `runs/top_run38.rst` |
+| Top setup at placement | within about 5% of the period (-59 ps) | +26.3 ps after placement repair (ideal clocks); run 37: +22.2 ps | top run 38, `runs/top_run38.rst` |
+| Top scan chains | 33 chains, 32 through the slices | stitched; scan shift through all 33 chains (0 mismatches; chain 32 on `fabric_clk`, 146 flops) and the four-state run after reset passed on the final netlists of top run 38 and slice run 31 (own checks) | top run 38, `doc/netlist_simulation.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 38: setup -10.5 ps and hold -22.5 ps after the clock stage's repair; global route with 15% of each layer kept back: no overflow, setup -118.2 ps and hold -26.2 ps after the balance, -66.1 ps and +9.8 ps after repair on the routes; detailed route 51,030, 25,903, 21,982, 9,398 and 6,570 violations after rounds 0 to 4, all below slices 0 and 1; extracted: setup -107.4 ps, hold -17.4 ps. Run 37: 1,370 after round 4 | top runs 38 and 37, `runs/top_run38.rst`, `runs/top_run37.rst` |
+| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | `signoff` IR on the bump sources of the present outline: 2.781% on VDD at the core clock's input buffer by the notch's inner corner (missed), VSS within 2.5%; own grid analysis on run 38's placement at TT with 233 mW assumed: 3.01% VDD, 1.87% VSS (estimate) | top run 38, `runs/top_run38.rst` |
+| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 31: passed in both modes at SS and FF (setup +11.6 ps, hold +8.5 ps); top run 38 without the fix stage: setup -107.4 ps at SS, hold -17.4 ps at FF in both modes (run 25: -1.644 ns) | slice run 31, top run 38, `signoff` (slack) |
+| Core skew across the hierarchy | at most 100 ps | run 38 flat over all 67,853 core sinks with both levels' parasitics: 154.6 ps at SS and 134.7 ps at FF (own check, missed); the top's flops alone 83.6 and 98.3 ps on the global routes, 107.0 and 109.9 ps on the extraction (flow report) | top run 38, `runs/top_run38.rst` |
+| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 6 on slice run 31: 2,316 banned `HB4xp67` replaced, frozen, LVS, equivalence and macros passed, 0 router violations; output setup -458.4 ps at SS on `out_data[209]` and 16 slew violations (`signoff`, missed). ECO 5 on slice run 30 (commit 96a74cb): setup +6.9 ps, hold +7.3 ps, **SIGNOFF PASS** (30 checks) | slice ECO 6, `runs/slice_eco3.rst`; ECO 5, `runs/slice_eco2.rst` |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 31: all passed, **SIGNOFF PASS** for `wcb_slice` (power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 38: equivalence, RTL, crossings, power, gate-level simulation, grid, placement, macros, structure and levels passed, IR drop 2.781% on VDD, LVS 127 shorts and routing from the router's violations | slice run 31, top run 38, `signoff` |
 
 ## Using the repository
 
