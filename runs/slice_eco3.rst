@@ -75,3 +75,8 @@ and routing passed; slack and electrical failed on the nets above:
          fail setup/func/SS: -0.057529 ns (at least 0), wr_data[203] to s0_data[203]$_DFF_P_/D; 1 of 16297 endpoints miss
    FAIL  electrical   7 of 13 items passed
          fail slew/func/SS: 16 pins over; worst _33895_/A 0.568 ns (at most 0.3), out_data[209] 0.549 ns (at most 0.3)
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 113.66 ps (at most 60), u_output.out_data[207]$_DFF_P_/CLK; 20 of 7392 pins over
+
+Power, IR drop, coverage, bench, exceptions, constraints and SDC passed as
+well.

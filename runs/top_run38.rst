@@ -112,7 +112,13 @@ The fix stage (repair on the extraction, then every net routed again on
 its guides for the route stage's five rounds) was run as trial 38f (commit b221a43) in
 ``build/wcb_top_fix``, beside the sign-off run. Its repair took setup from
 -107.4 to -34.9 ps (estimate, 27 endpoints left) and hold to +10.0 ps with
-340 hold buffers; 11,836 nets changed or in violations.
+340 hold buffers; 11,836 nets changed or in violations. Its whole route of
+44,511 nets went through 43,469, 17,338, 14,502, 3,617 and 1,800
+violations, against the route stage's 6,570, and the 1,800 lie in the same
+strip (x 240 to 280 um: 474, 200 to 240 um: 431, 560 to 600 um: 195). The
+final stage's extraction of that database read setup -57.3 ps on
+``u_release.slot0[118]/D``, hold -18.7 ps and core skew 107.1 and 114.1 ps
+at SS and FF (flow report). It was not judged by sign-off.
 
 The sign-off run judged ``build/wcb_top``'s final database, which was
 written from the route stage's database without the fix stage, so that
@@ -154,7 +160,7 @@ an ``open`` IR check (one that ran and failed under a pending row) as run.
 5 Not done
 ==========
 
-The fix stage's result is not the judged database, and trial 38f's route
-had not ended when this record was written. The cause of the router's
+The fix stage's result (trial 38f) is not the judged database and had no
+sign-off run. The cause of the router's
 6,570 violations below slices 0 and 1 was not found. DRC and the top's
 kit-update ECO were not judged on a repaired database.

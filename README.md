@@ -61,8 +61,9 @@ whole sign-off run since run 25: setup -107.4 ps at SS on the release
 buffer's slot flops (run 25: -1.644 ns), hold -17.4 ps at FF, 368 pins
 over the slew limit at SS, 127 LVS shorts from the router's violations;
 see the table. The fix stage (repair on the extraction, then every net
-routed again) ran as a trial on the same database: its repair reached
--34.9 ps setup and +10.0 ps hold (estimates). The top's own cell count
+routed again) ran as a trial on the same database: its route ended at
+1,800 violations, in the same strip, and its extraction read setup -57.3
+ps and hold -18.7 ps (flow report, not judged by sign-off). The top's own cell count
 (30,898 counted by sign-off at synthesis, 49,764 after the repair stage) is
 far above the 18,000 of the requirements. The top's ECO is not done: there
 is no frozen top. `make handoff` gathers the slice's views; the top's are
@@ -103,7 +104,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Top's own size | about 18,000 cells | 30,898 cells counted by `signoff` size at synthesis (32,966 with buffers and ties, 8,708 flops) with IN1 in six copies and the read pointer in eight, 49,108 after the clock tree and its repair, 49,764 after repair on the global routes (see `signoff/pending`) | top run 38, `runs/top_run38.rst` |
 | Top setup at placement | within about 5% of the period (-59 ps) | +26.3 ps after placement repair (ideal clocks); run 37: +22.2 ps | top run 38, `runs/top_run38.rst` |
 | Top scan chains | 33 chains, 32 through the slices | stitched; scan shift through all 33 chains (0 mismatches; chain 32 on `fabric_clk`, 146 flops) and the four-state run after reset passed on the final netlists of top run 38 and slice run 31 (own checks) | top run 38, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 38: setup -10.5 ps and hold -22.5 ps after the clock stage's repair; global route with 15% of each layer kept back: no overflow, setup -118.2 ps and hold -26.2 ps after the balance, -66.1 ps and +9.8 ps after repair on the routes; detailed route 51,030, 25,903, 21,982, 9,398 and 6,570 violations after rounds 0 to 4, all below slices 0 and 1; extracted: setup -107.4 ps, hold -17.4 ps. Run 37: 1,370 after round 4 | top runs 38 and 37, `runs/top_run38.rst`, `runs/top_run37.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 38: setup -10.5 ps and hold -22.5 ps after the clock stage's repair; global route with 15% of each layer kept back: no overflow, setup -118.2 ps and hold -26.2 ps after the balance, -66.1 ps and +9.8 ps after repair on the routes; detailed route 51,030, 25,903, 21,982, 9,398 and 6,570 violations after rounds 0 to 4, all below slices 0 and 1; extracted: setup -107.4 ps, hold -17.4 ps; trial 38f, the fix stage on that database: 1,800 violations after its whole route, extracted setup -57.3 ps and hold -18.7 ps. Run 37: 1,370 after round 4 | top runs 38 and 37, `runs/top_run38.rst`, `runs/top_run37.rst` |
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | `signoff` IR on the bump sources of the present outline: 2.781% on VDD at the core clock's input buffer by the notch's inner corner (missed), VSS within 2.5%; own grid analysis on run 38's placement at TT with 233 mW assumed: 3.01% VDD, 1.87% VSS (estimate) | top run 38, `runs/top_run38.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 31: passed in both modes at SS and FF (setup +11.6 ps, hold +8.5 ps); top run 38 without the fix stage: setup -107.4 ps at SS, hold -17.4 ps at FF in both modes (run 25: -1.644 ns) | slice run 31, top run 38, `signoff` (slack) |
 | Core skew across the hierarchy | at most 100 ps | run 38 flat over all 67,853 core sinks with both levels' parasitics: 154.6 ps at SS and 134.7 ps at FF (own check, missed); the top's flops alone 83.6 and 98.3 ps on the global routes, 107.0 and 109.9 ps on the extraction (flow report) | top run 38, `runs/top_run38.rst` |
