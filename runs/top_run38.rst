@@ -125,7 +125,9 @@ written from the route stage's database without the fix stage, so that
 the top's first whole sign-off since run 25 could finish in this session.
 Its figures are therefore those of an unrepaired extraction.
 
-The sign-off run (three jobs, DRC in a run of its own beside it) ended:
+The sign-off run (three jobs) ended as below. DRC ran on its own beside
+it with two jobs, and had finished 218 of its 463 windows after 92 minutes
+when it was stopped, before the session ended, so DRC was not judged.
 
 .. code-block:: text
 
@@ -162,5 +164,5 @@ an ``open`` IR check (one that ran and failed under a pending row) as run.
 
 The fix stage's result (trial 38f) is not the judged database and had no
 sign-off run. The cause of the router's
-6,570 violations below slices 0 and 1 was not found. DRC and the top's
-kit-update ECO were not judged on a repaired database.
+6,570 violations below slices 0 and 1 was not found. DRC did not finish, and the top's kit-update ECO has no frozen database
+to start from.
