@@ -59,7 +59,7 @@ the cause of the rise was not found. Its final database was written from
 the route stage's database without the fix stage, to give the top's first
 whole sign-off run since run 25: setup -107.4 ps at SS on the release
 buffer's slot flops (run 25: -1.644 ns), hold -17.4 ps at FF, 368 pins
-over the slew limit at SS, 127 LVS shorts from the router's violations;
+over the slew limit at SS, 127 LVS shorts from the router's violations, DRC not finished;
 see the table. The fix stage (repair on the extraction, then every net
 routed again) ran as a trial on the same database: its route ended at
 1,800 violations, in the same strip, and its extraction read setup -57.3
@@ -109,7 +109,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 31: passed in both modes at SS and FF (setup +11.6 ps, hold +8.5 ps); top run 38 without the fix stage: setup -107.4 ps at SS, hold -17.4 ps at FF in both modes (run 25: -1.644 ns) | slice run 31, top run 38, `signoff` (slack) |
 | Core skew across the hierarchy | at most 100 ps | run 38 flat over all 67,853 core sinks with both levels' parasitics: 154.6 ps at SS and 134.7 ps at FF (own check, missed); the top's flops alone 83.6 and 98.3 ps on the global routes, 107.0 and 109.9 ps on the extraction (flow report) | top run 38, `runs/top_run38.rst` |
 | Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 6 on slice run 31: 2,316 banned `HB4xp67` replaced, frozen, LVS, equivalence and macros passed, 0 router violations; output setup -458.4 ps at SS on `out_data[209]` and 16 slew violations (`signoff`, missed). ECO 5 on slice run 30 (commit 96a74cb): setup +6.9 ps, hold +7.3 ps, **SIGNOFF PASS** (30 checks) | slice ECO 6, `runs/slice_eco3.rst`; ECO 5, `runs/slice_eco2.rst` |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 31: all passed, **SIGNOFF PASS** for `wcb_slice` (power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 38: equivalence, RTL, crossings, power, gate-level simulation, grid, placement, macros, structure and levels passed, IR drop 2.781% on VDD, LVS 127 shorts and routing from the router's violations | slice run 31, top run 38, `signoff` |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 31: all passed, **SIGNOFF PASS** for `wcb_slice` (power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 38: equivalence, RTL, crossings, power, gate-level simulation, grid, placement, macros, structure and levels passed, IR drop 2.781% on VDD, LVS 127 shorts and routing from the router's violations; its DRC run was stopped after 218 of 463 windows (92 minutes, two jobs) and is not judged | slice run 31, top run 38, `signoff` |
 
 ## Using the repository
 
