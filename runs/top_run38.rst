@@ -159,10 +159,48 @@ core skew over all 67,853 sinks is 154.6 ps at SS and 134.7 ps at FF
 (limit 100 ps); the IR split is 3.005% against 3%. The IR split now reads
 an ``open`` IR check (one that ran and failed under a pending row) as run.
 
-5 Not done
+5 Sign-off of the fix stage's database
+======================================
+
+In a later session on the same machine, trial 38f's databases (the fix
+stage of the committed flow, whose route and repair scripts are unchanged
+since commit b221a43) were copied into ``build/wcb_top`` in place of the
+unrepaired final, streamed, and judged by a whole ``signoff`` run on
+twelve jobs, DRC included. It took 54 minutes and ended as below.
+
+.. code-block:: text
+
+   OPEN  slack        26 of 33 items passed
+         fail setup/func/SS: -0.057277 ns, u_release.grant[0]/QN to u_release.slot0[118]/D; 43 of 31580 endpoints miss
+         fail hold/func/FF: -0.018698 ns, u_inbound.u_in1_c0.valid/QN to u_inbound.u_in1_c0.data[63]/SI; 1 of 22719 endpoints miss
+   OPEN  electrical   7 of 13 items passed   (37 pins over the slew limit at SS, worst feed_column_239_cell/A 0.4405 ns)
+   OPEN  ir           1 of 2 items passed    (VDD 2.7773%, 19.4 mV at the core clock's input buffer)
+   OPEN  clocks       14 of 16 items passed  (slew 121.03 ps at TT on 22 pins, u_pending.merge_report_stream[15])
+   OPEN  lvs          6 of 7 items passed    (85 shorts)
+   OPEN  routing      4 of 34 items passed   (1,710 markers, 1,681 at y = 208 to 216 um)
+   OPEN  drc          3 of 16 items passed
+   OPEN  size         1 of 2 items passed    (30898 cells, at most 27000)
+   SIGNOFF OPEN wcb_top (not signed off): 21 passed; open: size, routing, ir, drc, lvs, slack, clocks, electrical, record
+
+Every failure lies under a pending row. DRC ran the deck's 258 rules, and
+13 rules fail where a stock block has none. Twelve of them (M4 to M7 and V3
+to V6 spacing, bends and cut widths, 147 markers) lie at y = 210 to 216 um
+in x = 234 to 273 um, where the router's violations are. The thirteenth,
+M6.W.2 (457 markers, an M6 shape at most 0.64 um tall), is the grid's: each
+via stack from a top M5 strap up to an M8 strap lands on M6 with a pad of
+0.288 by 1.536 um, the full height of the 1.6 um M8 strap. The markers lie
+under every M8 strap over the hub, the channels and the release strip. The
+slices' own stacks, limited to two rows of cuts, have none.
+
+The single hold miss is a scan input fed straight from the previous flop's
+``QN``, with no cell between, after the fix stage's whole route. The
+clock-slew miss is a leaf of tap 18, whose group took in
+``merge_report_stream`` flops of the gather channel and of the lower
+channel, 107 um apart across slices 4 and 5.
+
+6 Not done
 ==========
 
-The fix stage's result (trial 38f) is not the judged database and had no
-sign-off run. The cause of the router's
-6,570 violations below slices 0 and 1 was not found. DRC did not finish, and the top's kit-update ECO has no frozen database
-to start from.
+The cause of the router's violations below slices 0 and 1 was found in
+the next run's placement (``runs/top_run39.rst``). The top's kit-update
+ECO has no frozen database to start from.

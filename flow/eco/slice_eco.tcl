@@ -128,6 +128,12 @@ foreach inst [$block getInsts] {
   dict set start_locations [$inst getName] [$inst getLocation]
 }
 detailed_placement
+# The legalizer packs the new cells in by pushing their neighbours outward,
+# and in ECO 6 it moved the output inverter of out_data[209] 14 um from its
+# flop and pin (setup -458.4 ps at sign-off). Detailed placement
+# improvement then takes the wire length back down, moving and swapping
+# cells within the legal rows.
+improve_placement
 set changed [dict create]
 set moved 0
 set moved_max 0

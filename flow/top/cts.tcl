@@ -113,18 +113,38 @@ foreach {left right} $edges {
     lappend channels [expr {($left + $right) / 2}]
 }
 
+# The channels and the right edge are told apart by the slice row below
+# them. As one region, a tap's group could take in sinks of the gather
+# channel and of the lower channel, 107 um apart across slices 4 and 5 and
+# within the tap span: in run 38 a leaf of tap 18 ran from y = 106 to
+# 213 um, and its registers (u_pending.merge_report_stream) saw 178.5 ps of
+# clock slew at sign-off.
+set row_bottoms {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend row_bottoms [[$inst getBBox] yMin]
+    }
+}
+set row_bottoms [lsort -integer -unique $row_bottoms]
+
 proc clock_region {x y} {
-    global upper_top upper_bottom slices_right notch
+    global upper_top upper_bottom slices_right notch row_bottoms
     if {$y >= $upper_top} {
         return release
     }
+    set band 0
+    foreach bottom $row_bottoms {
+        if {$y >= $bottom} {
+            incr band
+        }
+    }
     if {$x >= $slices_right} {
-        return right
+        return right_$band
     }
     if {$x < [$notch xMax] && $y < $upper_bottom} {
         return hub
     }
-    return channel
+    return channel_$band
 }
 
 proc leg_blocked {x y0 y1} {

@@ -413,7 +413,22 @@ set copy_rows [dict create \
     b [list [expr {[[slice_box 4] yMax] + $halo}] [expr {[[slice_box 2] yMin] - $halo}]] \
     c [list [expr {[[slice_box 6] yMax] + $halo}] [expr {[[slice_box 4] yMin] - $halo}]]]
 
+# The bus-edge pins of slices 0 and 1 all lie at one height, so every flop
+# of copies A0 and A1 would stand in the hub's top row, and those of the
+# other copies on their channel's middle row. Legalized there, copy A and
+# the gather's cells filled the five rows below the bus edges to 55 to 83%
+# (1 um bands, run 38), where the slices' 2,778 bus pins come down, and the
+# router's last round left 6,570 violations, all at y = 208 to 216 um; the
+# gather channel's middle row was 75% full. The flops of each copy are
+# therefore dealt, in the order of their x, over copy_levels heights
+# copy_level_rows rows apart, below the hub's top for copy A and about the
+# middle of the channel for the others, so that neighbouring pins' flops
+# stand at different heights.
+set copy_levels     [dict create a 8 b 5 c 5]
+set copy_level_rows [dict create a 8 b 6 c 6]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set copy_counts [dict create a 0 b 0 c 0]
+set copy_places {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} continue
     set name [$inst getName]
@@ -432,11 +447,24 @@ foreach inst [$block getInsts] {
     lassign [dict get $copy_rows $copy] row_low row_high
     set x [expr {$x / [llength $pins]}]
     set y [expr {max($row_low, min($row_high, $y / [llength $pins]))}]
+    lappend copy_places [list $copy $x $y $inst $chain]
+    dict incr copy_counts $copy
+}
+set ranks [dict create a 0 b 0 c 0]
+foreach place [lsort -integer -index 1 $copy_places] {
+    lassign $place copy x y inst chain
+    set levels [dict get $copy_levels $copy]
+    set level  [expr {[dict get $ranks $copy] % $levels}]
+    if {$copy ne "a"} {
+        set level [expr {$level - $levels / 2}]
+    }
+    lassign [dict get $copy_rows $copy] row_low row_high
+    set y [expr {max($row_low, min($row_high, $y - $level * [dict get $copy_level_rows $copy] * $row_height))}]
+    dict incr ranks $copy
     foreach cell [concat [list $inst] [lmap cell_name $chain {$block findInst $cell_name}]] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
     }
-    dict incr copy_counts $copy
 }
 dict for {copy count} $copy_counts {
     if {$count < 600} {

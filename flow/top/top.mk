@@ -55,7 +55,7 @@ top_repair_inputs    = flow/top/repair.tcl flow/top/reports.tcl $(TOP_VIEWS) flo
 top_route_inputs     = flow/top/route.tcl $(TOP_VIEWS) $(TOP_BUILD)/repair.odb
 top_fix_inputs       = flow/top/extract.tcl flow/top/fix.tcl flow/top/fill.tcl flow/top/reports.tcl flow/eco/route.tcl $(TOP_VIEWS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/route.odb flow/top/route_view.tcl $(SLICE_ROUTE)
-top_final_inputs     = flow/top/final.tcl flow/top/reports.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
+top_final_inputs     = flow/top/final.tcl flow/top/trim.tcl flow/top/reports.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/fix.odb
 top_gds_inputs       = $(TOP_BUILD)/final.def $(SLICE_GDS)
 top_lef_inputs       = flow/top/slice_views.tcl flow/top/route_view.tcl flow/common/platform.tcl flow/common/openroad.tcl \
@@ -156,9 +156,11 @@ $(TOP_BUILD)/fix.odb: $(TOP_BUILD)/fix.inputs
 	$(call top_run,$(OPENROAD) flow/top/fix.tcl,$(TOP_BUILD)/fix.log)
 	$(call top_run,$(OPENROAD) flow/top/fill.tcl,$(TOP_BUILD)/fill.log)
 
-# The final stage writes the netlist, DEF, constraints and SPEF of each corner
+# The final stage writes the netlist, DEF, constraints and SPEF of each
+# corner, and the trim swaps flavors on the extraction in a session of its own
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
 	$(call top_run,$(OPENROAD) flow/top/final.tcl,$(TOP_BUILD)/final.log)
+	$(call top_run,$(OPENROAD) flow/top/trim.tcl,$(TOP_BUILD)/trim.log)
 
 # -----------------------------------------------------------------------------
 # GDS
