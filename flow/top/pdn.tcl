@@ -37,9 +37,15 @@ foreach layer {M8 M9} {
 }
 
 # Cut pitches keep pdngen's via arrays inside the V5 to V8 spacing rules.
+# A stack from M5 to M8 lands on M6 with a pad as tall as its rows of cuts,
+# and the deck allows M6 at most 0.64 um across its direction (M6.W.2). The
+# full 1.6 um strap gave 1.536 um pads, 457 markers in run 38's sign-off;
+# seven rows give 0.52 um. The flow's drop on run 39's placement went from
+# 3.01% to 3.04% on VDD (estimate).
+set core_via_rows 7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $core_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
