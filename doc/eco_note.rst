@@ -55,6 +55,12 @@ at SS on the kit's own rules (sign-off: +32.8 ps). The utilization after
 the ECO lies above the 52 +/- 1% band of the project's own check, since the
 outline may not move.
 
+Slice run 31, the present slice, kept only 12 ps of setup for the update.
+Its ECO replaces 2,316 ``HB4xp67`` by the same rule. ECO 7, whose
+legalizations keep cells beside their neighbours, misses output setup by
+19.5 ps on two ``out_mask`` bits and leaves 23 router violations by the
+slice's lower edge (runs/slice_eco4.rst), so it is not signed off.
+
 3 Top (``wcb_top_eco``)
 =======================
 

@@ -419,6 +419,16 @@ copies, the hub's target and the read pointer's copies is therefore marked
 keep, and the placement stage stops unless each copy has its flop count of
 the table above (8 for the target and 8 for the read pointer).
 
+The placement stage puts each copy flop, with the inverters and buffers
+before its slice pins, at the mean of those pins, held within its channel's
+rows. The bus pins of slices 0 and 1 all lie at one height, so the flops of
+copies A0 and A1 are dealt, in the order of their x, over eight heights
+2.16 um apart below the hub's top, and those of copies B and C over five
+heights 1.62 um apart about their channel's middle. Placed on one row
+each, copy A and the left gather filled the five rows below the bus edges to
+55 to 83% in top run 38, and every violation of its detailed route lay
+there (runs/top_run39.rst).
+
 The copies change no cycle. A write is in IN1 in cycle 2 in every copy, and
 each slice sees the same ``wr_valid`` as with one steer register, and the
 same ``wr_`` values at every edge where its ``wr_valid`` is 1, so the latency
@@ -818,7 +828,11 @@ Clock           Function  Shift    Loads
 
 The core clock enters at the notch's inner corner, and its trunk bends around
 the notch to the hub, the eight slice clock pins, the gather and the port
-registers. Core-domain skew across the hierarchy must stay within 100 ps, so
+registers. The top's registers are grouped into taps by region (the hub,
+the release strip, each channel row and the right edge by slice row) and by
+gated or free clock, within 120 um and 900 sinks. A tap whose group took in
+both right-hand channels, 107 um apart, gave 121 ps of clock slew in top
+run 38. Core-domain skew across the hierarchy must stay within 100 ps, so
 the top's tree is balanced against the slice's own insertion delay as given by
 its timing model. Inside the slice every SRAM clock pin sits behind its own
 clock gate, and the tree builder balances those gates with the flops' gates
@@ -959,7 +973,10 @@ in the grid as well as in the rows, the lower channel's VSS straps began
 above its lowest VSS rail, which was then fed only from the channel's ends
 (4.73% in the flow's estimate on top run 30's placement). The grid has no
 halo around the slices, and the same placement then read 1.84% on VSS
-(runs/top_run31.rst).
+(runs/top_run31.rst). Each via stack from a top M5 strap to M8 has at most
+seven rows of cuts, so that its M6 landing is 0.52 um tall. The deck allows
+M6 at most 0.64 um across its direction, and stacks over the whole 1.6 um
+strap width gave 457 markers in top run 38's sign-off.
 
 The top is fed through bump footprints, a 16 um pad every 50 um for each rail,
 each feeding the M9 straps that it covers. The outline holds about 60 such
@@ -1132,8 +1149,13 @@ legalized (runs/slice_eco1.rst). ECO 2 to 5 used the rule above
 (runs/slice_eco2.rst). The slice's ECO routes the whole slice again on the
 new placement, so its nets are not the frozen ones: a second stage extracts
 the ECO's routes, buffers any net whose loads are over the slew limit,
-repairs setup and hold there with only new and resized cells moving, and
-routes again on the guides. ECO 5 passed the slice's sign-off checks with
+repairs setup and hold there with the new and resized cells and the cells
+within 5 um of them free to move, and routes again on the guides. The
+first stage's legalization is followed by detailed placement improvement.
+In ECO 6 of slice run 31 the first legalization took the output inverter
+of ``out_data[209]`` 14 um from its flop, and the second, with only the
+changed cells free, moved a resized output flop 11 um from its clock leaf
+(runs/slice_eco3.rst). ECO 5 passed the slice's sign-off checks with
 3,021 cells added and none removed; its figures are in the ECO note (ECO
 Note, section 2).
 

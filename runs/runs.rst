@@ -75,6 +75,8 @@ E1   slice_eco1               33       4        grt    G           +26.4   0    
 E2   slice_eco2               33       4        final  X           +12.8   0         +6.1    0         0      --     --
 E3   slice_eco2               33       4        final  X           +7.0    0         +0.7    0         0      --     --
 E5   slice_eco2               33       4        final  X           +6.9    0         +7.3    0         0      7,874  32,014
+E6   slice_eco3               33       4        final  X           -458.4  --        -19.6   0         0      --     --
+E7   slice_eco4               33       4        final  X           -19.5   --        +6.4    0         23     --     --
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -146,6 +148,9 @@ E3 and E5 are later ECOs of the same database with RVT ``BUFx2`` pairs in
 place of the banned cells (``runs/slice_eco2.rst``), with sign-off's worst
 setup and hold slack over all corners on the updated rules; E4, which
 left a slew miss, was run again as E5 with the same stages before its fix.
+Rows E6 and E7 are the ECO of run 31's final database, with sign-off's
+worst slack (``runs/slice_eco3.rst``, ``runs/slice_eco4.rst``); E7 keeps
+cells beside their neighbours in both legalizations.
 
 2 Top
 =====

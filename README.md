@@ -39,15 +39,16 @@ every slice behind a stopped release port (it read 31 on the RTL of run
 closure aims at 25 ps. The project's scan shift, four-state simulation,
 SLVT share and utilization checks pass on it.
 
-The slice's kit-update ECO (`make slice-kit-eco`) on run 31 replaced all
-2,316 banned `HB4xp67` and routed without violations, but its extraction
-with the updated rules reads setup -455.4 ps on three `out_data` outputs
-and hold -19.6 ps at FF (flow report, `runs/slice_eco3.rst`): the
-legalization after the replacement moved the output inverter of
-`out_data[209]` 18 um from its flop and pin. A second pass of the ECO's fix
-stage stopped in detailed placement beside those flops. The ECO of run 30's
-slice (ECO 5, `runs/slice_eco2.rst`, commit 96a74cb) had passed; the
-present slice has no signed-off ECO.
+The slice's kit-update ECO (`make slice-kit-eco`) on run 31 replaces all
+2,316 banned `HB4xp67`. ECO 7 (`runs/slice_eco4.rst`)
+keeps cells beside their neighbours in both legalizations, which ECO 6 had
+not (there the output inverter of `out_data[209]` moved 14 um from its flop,
+-458.4 ps). ECO 7's sign-off passes hold, clocks, electrical, DRC, IR drop,
+equivalence and frozen, but fails output setup by 19.5 ps on two
+`out_mask` bits and routing and LVS on the fix stage's 23 router violations
+by the slice's lower edge, so the present slice has no signed-off ECO. The
+ECO of run 30's slice (ECO 5, `runs/slice_eco2.rst`, commit 96a74cb) had
+passed.
 
 The top (run 38, `runs/top_run38.rst`) has its inbound pins on both inner
 edges of the notch: data, byte enables and address on the hub's lower edge,
@@ -76,8 +77,8 @@ report, a review finding or a failing test, named in its commit.
 ## Targets and measured results
 
 Each figure names the run behind it. Runs are listed in `runs/runs.rst`.
-Slice run 31 and its ECO 6 ran at commit d09b5a6, top run 38 at commit
-6eb0a78.
+Slice run 31 and its ECO 6 ran at commit d09b5a6, ECO 7 at commit 558316b,
+top run 38 at commit 6eb0a78.
 Timing figures at placement use ideal clocks and the SS corner with 5%
 derate and the specification's uncertainty; figures on paths through an
 SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
@@ -108,7 +109,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | `signoff` IR on the bump sources of the present outline: 2.781% on VDD at the core clock's input buffer by the notch's inner corner (missed), VSS within 2.5%; own grid analysis on run 38's placement at TT with 233 mW assumed: 3.01% VDD, 1.87% VSS (estimate) | top run 38, `runs/top_run38.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 31: passed in both modes at SS and FF (setup +11.6 ps, hold +8.5 ps); top run 38 without the fix stage: setup -107.4 ps at SS, hold -17.4 ps at FF in both modes (run 25: -1.644 ns) | slice run 31, top run 38, `signoff` (slack) |
 | Core skew across the hierarchy | at most 100 ps | run 38 flat over all 67,853 core sinks with both levels' parasitics: 154.6 ps at SS and 134.7 ps at FF (own check, missed); the top's flops alone 83.6 and 98.3 ps on the global routes, 107.0 and 109.9 ps on the extraction (flow report) | top run 38, `runs/top_run38.rst` |
-| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 6 on slice run 31: 2,316 banned `HB4xp67` replaced, frozen, LVS, equivalence and macros passed, 0 router violations; output setup -458.4 ps at SS on `out_data[209]` and 16 slew violations (`signoff`, missed). ECO 5 on slice run 30 (commit 96a74cb): setup +6.9 ps, hold +7.3 ps, **SIGNOFF PASS** (30 checks) | slice ECO 6, `runs/slice_eco3.rst`; ECO 5, `runs/slice_eco2.rst` |
+| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 7 on slice run 31: 2,316 banned `HB4xp67` replaced; frozen, equivalence, hold (+6.4 ps at FF), clocks, electrical, DRC and IR drop passed; output setup -19.5 ps at SS on `out_mask[22]`, 23 router violations and 8 LVS shorts (`signoff`, missed); ECO 6: -458.4 ps. ECO 5 on slice run 30 (commit 96a74cb): setup +6.9 ps, hold +7.3 ps, **SIGNOFF PASS** (30 checks) | slice ECO 7, `runs/slice_eco4.rst`; ECO 6, `runs/slice_eco3.rst`; ECO 5, `runs/slice_eco2.rst` |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 31: all passed, **SIGNOFF PASS** for `wcb_slice` (power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 38: equivalence, RTL, crossings, power, gate-level simulation, grid, placement, macros, structure and levels passed, IR drop 2.781% on VDD, LVS 127 shorts and routing from the router's violations; its DRC run was stopped after 218 of 463 windows (92 minutes, two jobs) and is not judged | slice run 31, top run 38, `signoff` |
 
 ## Using the repository
