@@ -254,6 +254,13 @@ Run  Record                Stage   Parasitics  WNS      TNS       Hold    Overfl
 38   top_run38             repair  G           -66.1    --        +9.8    --        --      --       49,764
 38   top_run38             route   --          --       --        --      --        6,570   --       49,764
 38   top_run38             final   X           -107.4   --        -17.4   --        6,570   --       49,764
+38f  top_run38             final   X           -57.3    --        -18.7   --        1,800   --       50,536
+39   top_run39             place   P           +26.3    0         +8.5    --        --      --       --
+39   top_run39             cts     G           -37.1    --        -15.6   yes       --      --       49,173
+39   top_run39             grt     G           -165.5   --        -20.1   33        --      --       49,323
+39   top_run39             repair  G           -80.2    --        -7.0    --        --      --       49,794
+39   top_run39             route   --          --       --        --      --        988     --       49,794
+39   top_run39             final   X           -82.9    --        -0.6    --        669     --       50,420
 ===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -366,6 +373,13 @@ slice's global routes, has no row.
 Run 38 is the flow on the views of slice run 31, with the inbound pins on
 both inner edges of the notch (``runs/top_run38.rst``). Its final row is
 the extraction of the route stage's database, which was judged by sign-off
-without the fix stage. Trials 38t (slice views from the slice's placement
-and global routes) and 38f (the fix stage on run 38's routed database)
-have no row.
+without the fix stage. Row 38f is the fix stage on run 38's routed
+database, judged by a whole sign-off in a later session, with the router's
+violations after its route. Trial 38t (slice views from the slice's
+placement and global routes) has no row.
+
+Run 39 deals the IN1 copy flops over several heights and groups clock taps
+by channel row (``runs/top_run39.rst``). It starts from run 38's grid
+database. Its final row is the extraction after the fix stage and the
+trim, as the trim's session reads it, with the fix stage's router
+violations; it was judged by a whole sign-off.

@@ -13,11 +13,11 @@ read_db $build/final.odb
 source flow/top/views.tcl
 source flow/top/reports.tcl
 
-# RVT views of the logic, for the hold swaps alone
+# RVT views of the logic, for the hold swaps alone (the views already hold
+# the RVT buffers)
 foreach corner $top_corners {
-    foreach group {AO INVBUF OA SIMPLE} {
-        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_RVT_${corner}_nldm_${date}.lib.gz
+    foreach group {AO OA SIMPLE} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_RVT_${corner}_nldm_211120.lib.gz
     }
 }
 set_cell_choices

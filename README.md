@@ -17,7 +17,7 @@ pin channels, the two mask copies at the far edge behind data SRAMs 0 and
 
 ![Top after its detailed route](runs/wcb_top_route.png)
 
-The top of run 38 after its detailed route (6,570 violations left), cells
+The top of run 39 after its fix stage's route (669 violations left), cells
 only: the eight slices, the notch at the lower left, the hub between the
 notch and the upper slice row, the gather channel between the right-hand
 rows, the lower channel and the release strip along the upper edge.
@@ -50,25 +50,26 @@ by the slice's lower edge, so the present slice has no signed-off ECO. The
 ECO of run 30's slice (ECO 5, `runs/slice_eco2.rst`, commit 96a74cb) had
 passed.
 
-The top (run 38, `runs/top_run38.rst`) has its inbound pins on both inner
+The top (run 39, `runs/top_run39.rst`) has its inbound pins on both inner
 edges of the notch: data, byte enables and address on the hub's lower edge,
 control, `core_clk` and `core_rst_n` in the upper 5 um of the vertical
-edge. Its global route has no overflow with 15% of each layer kept back,
-but the detailed route ended its fifth round at 6,570 violations, all in
-the strip below the bus edges of slices 0 and 1 (run 37: 1,370 there), and
-the cause of the rise was not found. Its final database was written from
-the route stage's database without the fix stage, to give the top's first
-whole sign-off run since run 25: setup -107.4 ps at SS on the release
-buffer's slot flops (run 25: -1.644 ns), hold -17.4 ps at FF, 368 pins
-over the slew limit at SS, 127 LVS shorts from the router's violations, DRC not finished;
-see the table. The fix stage (repair on the extraction, then every net
-routed again) ran as a trial on the same database: its route ended at
-1,800 violations, in the same strip, and its extraction read setup -57.3
-ps and hold -18.7 ps (flow report, not judged by sign-off). The top's own cell count
-(30,898 counted by sign-off at synthesis, 49,764 after the repair stage) is
-far above the 18,000 of the requirements. The top's ECO is not done: there
-is no frozen top. `make handoff` gathers the slice's views; the top's are
-missing.
+edge. Every router violation of run 38 lay in the rows below the bus edges
+of slices 0 and 1 and in the gather channel, where the placement had put
+all IN1 copy flops on one row and packed those bands to 55 to 83%. Run 39
+deals the copy flops over several heights (densest 1 um band 44.5% and
+54.0%), and its route stage ended at 988 violations (run 38: 6,570) and
+its fix stage at 669 (run 38's: 1,800), nearly all now in the gather
+channel. Its whole sign-off, DRC included, ends SIGNOFF OPEN: every failure
+lies under a pending row. Setup misses by 84.6 ps at SS on the scan input
+that `scan_in[0]` feeds, and by up to 21.9 ps on functional paths of the
+release buffer; hold by 0.6 ps on one scan input; IR drop 2.911% on VDD by
+the notch's inner corner; 28 LVS shorts and the router's violations; DRC
+DRC fails 5 rules (the grid's M6 landings and 27 router markers); clock slew on one register; see the table. The grid's via stacks
+are now limited to seven rows for the deck's M6 width rule, after run 39.
+The top's own cell count (30,898 counted by sign-off at synthesis, 50,420
+in the final database) is far above the 18,000 of the requirements. The
+top's ECO is not done: there is no frozen top. `make handoff` gathers the
+slice's views; the top's are missing.
 
 RTL freeze: declared at commit 78aa846 (the gather by slice column). Coverage
 of lines and branches runs in CI. A later RTL change needs a reason from a
@@ -78,7 +79,7 @@ report, a review finding or a failing test, named in its commit.
 
 Each figure names the run behind it. Runs are listed in `runs/runs.rst`.
 Slice run 31 and its ECO 6 ran at commit d09b5a6, ECO 7 at commit 558316b,
-top run 38 at commit 6eb0a78.
+top run 38 at commit 6eb0a78 and top run 39 at commit 558316b.
 Timing figures at placement use ideal clocks and the SS corner with 5%
 derate and the specification's uncertainty; figures on paths through an
 SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
@@ -91,26 +92,26 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Data-then-flag throughput | recorded | 673.2 writes per 1,000 cycles (676.2 at commit a32b88c) | testbench `+test=flagged,strong`, commit 207270b |
 | Single strongly ordered stream | recorded | 111.9 writes per 1,000 cycles | testbench `+test=flagged,strong`, commit a32b88c |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines and branches 100%; top 30 of 30 mutants (20 of 20 in control logic); slice 93.3% of its draw (control logic 100%) | `signoff --only coverage,mutants`, commit c6f55a9; slice run 31 |
-| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) on slice run 31 and on top run 38 | `signoff` (gatesim), slice run 31 and top run 38 |
+| Gate-level simulation | every run from three random starts and all ones | passed (24 of 24) on slice run 31 and on top run 39 | `signoff` (gatesim), slice run 31 and top run 39 |
 | Slice size | about 24,000 cells and 10 macros | 25,808 cells at synthesis (sign-off), 25,422 placed with scan, 10 macros (ENTRIES = 33); 28,670 after the tree and its repair, 29,195 in the final database | slice run 31, `runs/slice_run31.rst` |
 | Slice utilization | 52% | 52.14% in the final database (own check, passed) | slice run 31 |
 | Slice outline | at most 15,200 um2 (locked goal) | 15,177 um2 (157.896 by 96.12 um) | slice run 31, `signoff` (goals) |
 | Slice setup at placement | within about 5% of the period (-59 ps) | 0.0 ps on global-route parasitics | slice runs 20 and 22 |
 | SLVT share, slice | at most 28% of cells | 1.9% (564 of 29,195 cells) after the swaps and the trim (own check) | slice run 31 |
-| SLVT share, top | at most 28% of cells | 0.3% (149 of 49,764 cells after the repair stage, flow report); run 25: 0.3% (own check) | top runs 38 and 25 |
-| Channels between slices | at most 10 um | widest 9.72 um (own check) | top run 38 |
+| SLVT share, top | at most 28% of cells | 1.4% (705 of 50,420 cells in the final database, own check) | top run 39 |
+| Channels between slices | at most 10 um | widest 9.72 um (own check) | top run 39 |
 | Slice after the clock tree | no negative slack | +1.1 ps setup after the tree's repair, -1.7 ps on the global routes and +24.0 ps after the repair at SS on them, no overflow | slice run 31, `runs/slice_run31.rst` |
 | Slice routing | no DRC error | 5 violations after the route stage, 0 after the fix stage's whole route; `signoff` routing, LVS and DRC passed | slice run 31, `runs/slice_run31.rst` |
 | Slice timing, routed | no negative slack, 25 ps of setup kept for the kit update | +12.1 ps setup at SS and +8.2 ps hold at FF on the extraction after the trim (flow report; the trim stops on the SRAM read paths to `out_data`, so 25 ps are not kept); `signoff` +11.6 ps and +8.5 ps, clocks and electrical passed in both modes | slice run 31, `runs/slice_run31.rst` |
-| Top's own size | about 18,000 cells | 30,898 cells counted by `signoff` size at synthesis (32,966 with buffers and ties, 8,708 flops) with IN1 in six copies and the read pointer in eight, 49,108 after the clock tree and its repair, 49,764 after repair on the global routes (see `signoff/pending`) | top run 38, `runs/top_run38.rst` |
-| Top setup at placement | within about 5% of the period (-59 ps) | +26.3 ps after placement repair (ideal clocks); run 37: +22.2 ps | top run 38, `runs/top_run38.rst` |
-| Top scan chains | 33 chains, 32 through the slices | stitched; scan shift through all 33 chains (0 mismatches; chain 32 on `fabric_clk`, 146 flops) and the four-state run after reset passed on the final netlists of top run 38 and slice run 31 (own checks) | top run 38, `doc/netlist_simulation.rst` |
-| Top clock tree and routing | no negative slack, no overflow | run 38: setup -10.5 ps and hold -22.5 ps after the clock stage's repair; global route with 15% of each layer kept back: no overflow, setup -118.2 ps and hold -26.2 ps after the balance, -66.1 ps and +9.8 ps after repair on the routes; detailed route 51,030, 25,903, 21,982, 9,398 and 6,570 violations after rounds 0 to 4, all below slices 0 and 1; extracted: setup -107.4 ps, hold -17.4 ps; trial 38f, the fix stage on that database: 1,800 violations after its whole route, extracted setup -57.3 ps and hold -18.7 ps. Run 37: 1,370 after round 4 | top runs 38 and 37, `runs/top_run38.rst`, `runs/top_run37.rst` |
-| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | `signoff` IR on the bump sources of the present outline: 2.781% on VDD at the core clock's input buffer by the notch's inner corner (missed), VSS within 2.5%; own grid analysis on run 38's placement at TT with 233 mW assumed: 3.01% VDD, 1.87% VSS (estimate) | top run 38, `runs/top_run38.rst` |
-| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 31: passed in both modes at SS and FF (setup +11.6 ps, hold +8.5 ps); top run 38 without the fix stage: setup -107.4 ps at SS, hold -17.4 ps at FF in both modes (run 25: -1.644 ns) | slice run 31, top run 38, `signoff` (slack) |
-| Core skew across the hierarchy | at most 100 ps | run 38 flat over all 67,853 core sinks with both levels' parasitics: 154.6 ps at SS and 134.7 ps at FF (own check, missed); the top's flops alone 83.6 and 98.3 ps on the global routes, 107.0 and 109.9 ps on the extraction (flow report) | top run 38, `runs/top_run38.rst` |
+| Top's own size | about 18,000 cells | 30,898 cells counted by `signoff` size at synthesis (32,966 with buffers and ties, 8,708 flops) with IN1 in six copies and the read pointer in eight, 49,794 after repair on the global routes, 50,420 in the final database (see `signoff/pending`) | top run 39, `runs/top_run39.rst` |
+| Top setup at placement | within about 5% of the period (-59 ps) | +26.3 ps after placement repair (ideal clocks), as in run 38 | top run 39, `runs/top_run39.rst` |
+| Top scan chains | 33 chains, 32 through the slices | stitched; scan shift through all 33 chains and the four-state run after reset passed on the final netlists of top run 39 and slice run 31 (own checks) | top run 39, `doc/netlist_simulation.rst` |
+| Top clock tree and routing | no negative slack, no overflow | run 39: setup -37.1 ps and hold -15.6 ps after the clock stage; global route with 15% of each layer kept back: 33 overflows, -165.5 ps and -20.1 ps after the balance, -80.2 ps and -7.0 ps after repair on the routes; detailed route 35,743, 12,039, 10,426, 2,251 and 988 violations after rounds 0 to 4, the fix stage's whole route 669, nearly all in the gather channel; extracted: setup -71.1 ps, hold -8.7 ps (flow report). Run 38: 6,570 after the route stage and 1,800 after the fix stage, below slices 0 and 1 | top runs 39 and 38, `runs/top_run39.rst`, `runs/top_run38.rst` |
+| Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | `signoff` IR on the bump sources of the present outline: 2.911% on VDD by the notch's inner corner (missed; run 38 with its fix stage 2.777%), VSS within 2.5%; the project's IR split 3.135% against 3% (missed); own grid analysis on run 39's placement at TT with 233 mW assumed: 3.01% VDD, 3.04% with the seven-row via stacks (estimate) | top run 39, `runs/top_run39.rst` |
+| Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 31: passed in both modes at SS and FF (setup +11.6 ps, hold +8.5 ps); top run 39: setup -84.6 ps at SS on the scan input fed by `scan_in[0]` (functional paths of the release buffer up to -21.9 ps), hold -0.6 ps at FF on one scan input; run 38 with its fix stage: -57.3 ps and -18.7 ps | slice run 31, top run 39, `signoff` (slack) |
+| Core skew across the hierarchy | at most 100 ps | run 39 flat over all 67,853 core sinks with both levels' parasitics: 143.1 ps at SS and 132.4 ps at FF (own check, missed; run 38: 154.6 and 134.7 ps); the top's flops alone 66.1 and 71.6 ps on the global routes, 87.3 and 85.0 ps on the extraction (flow report) | top run 39, `runs/top_run39.rst` |
 | Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 7 on slice run 31: 2,316 banned `HB4xp67` replaced; frozen, equivalence, hold (+6.4 ps at FF), clocks, electrical, DRC and IR drop passed; output setup -19.5 ps at SS on `out_mask[22]`, 23 router violations and 8 LVS shorts (`signoff`, missed); ECO 6: -458.4 ps. ECO 5 on slice run 30 (commit 96a74cb): setup +6.9 ps, hold +7.3 ps, **SIGNOFF PASS** (30 checks) | slice ECO 7, `runs/slice_eco4.rst`; ECO 6, `runs/slice_eco3.rst`; ECO 5, `runs/slice_eco2.rst` |
-| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 31: all passed, **SIGNOFF PASS** for `wcb_slice` (power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 38: equivalence, RTL, crossings, power, gate-level simulation, grid, placement, macros, structure and levels passed, IR drop 2.781% on VDD, LVS 127 shorts and routing from the router's violations; its DRC run was stopped after 218 of 463 windows (92 minutes, two jobs) and is not judged | slice run 31, top run 38, `signoff` |
+| IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 31: all passed, **SIGNOFF PASS** for `wcb_slice` (power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 39: equivalence, RTL, crossings, power, gate-level simulation, grid, placement, macros, structure and levels passed; **SIGNOFF OPEN** with IR drop 2.911% on VDD, LVS 28 shorts and routing from the router's violations, DRC 5 rules (M6.W.2 at the grid's via stacks, 460 markers, fixed in the flow after the run, and 27 router markers); run 38 with its fix stage, DRC included: 13 rules, 85 LVS shorts | slice run 31, top runs 39 and 38, `signoff` |
 
 ## Using the repository
 
@@ -125,7 +126,7 @@ at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make model` | Both Murphi models (outside CI) |
 | `make slice` | The slice flow to GDS, stage by stage, into `build/wcb_slice` (synthesis, floorplan, grid, placement, scan, clock tree, global route, repair on global routes at SS and then at FF, detailed route, threshold-voltage swaps on the routed database, the fix stage (hold buffers at FF, upsized slew drivers and a new route on the guides), extraction, stream) |
-| `make top` | The top flow to GDS, stage by stage, into `build/wcb_top` (synthesis, floorplan, grid, placement, scan, clock tree, global route with the clock balance, repair on the global routes, detailed route, the fix stage (repair on the extracted routes, a route of the changed nets, fillers), extraction, stream with the slice's GDS merged); it needs the slice's GDS and its views (`make -f flow/Makefile slice-views`) |
+| `make top` | The top flow to GDS, stage by stage, into `build/wcb_top` (synthesis, floorplan, grid, placement, scan, clock tree, global route with the clock balance, repair on the global routes, detailed route, the fix stage (repair on the extracted routes, every net routed again on the guides, fillers), extraction, the trim of threshold-voltage swaps, stream with the slice's GDS merged); it needs the slice's GDS and its views (`make -f flow/Makefile slice-views`) |
 | `make slice-kit-eco` | The kit update's copies (`make kit-update`) and the slice's ECO on its frozen database, into `build/wcb_slice_eco` (replacement, repair, route; repair on its own extracted routes and a second route; extraction, setup trim, stream) |
 | `make slice-eco-checks` | The project's own checks on the slice's ECO database: no banned instance, design figures, scan shift and four-state |
 | `make handoff` | The hand-off views of each state into `build/handoff` (GDS, netlist, SPEF per corner, the slice's LEF and Liberty per corner, SDC per mode); it stops at the top, which is not routed |
