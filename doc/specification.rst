@@ -426,7 +426,7 @@ copies A0 and A1 are dealt, in the order of their x, over eight heights
 2.16 um apart below the hub's top, and those of copies B and C over five
 heights 1.62 um apart about their channel's middle. Placed on one row
 each, copy A and the left gather filled the five rows below the bus edges to
-55 to 83% in top run 38, and every violation of its detailed route lay
+55 to 83% in top run 38, and nearly every violation of its detailed route lay
 there (runs/top_run39.rst).
 
 The copies change no cycle. A write is in IN1 in cycle 2 in every copy, and

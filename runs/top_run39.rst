@@ -11,7 +11,7 @@ commit leaves unchanged. The grid's via stacks limited to seven rows
 1 Cause of the router's violations
 ==================================
 
-Every violation that the router left in run 38 lay at y = 208 to 216 um,
+Nearly every violation that the router left in run 38 (6,551 of 6,570) lay at y = 208 to 216 um,
 in the rows below the bus edges of slices 0 and 1 and in the gather
 channel. The placement shows why. The flow moves each IN1 copy flop, with
 the inverters and buffers before the slice pins, to the mean of the pins

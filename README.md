@@ -53,7 +53,7 @@ passed.
 The top (run 39, `runs/top_run39.rst`) has its inbound pins on both inner
 edges of the notch: data, byte enables and address on the hub's lower edge,
 control, `core_clk` and `core_rst_n` in the upper 5 um of the vertical
-edge. Every router violation of run 38 lay in the rows below the bus edges
+edge. Nearly every router violation of run 38 lay in the rows below the bus edges
 of slices 0 and 1 and in the gather channel, where the placement had put
 all IN1 copy flops on one row and packed those bands to 55 to 83%. Run 39
 deals the copy flops over several heights (densest 1 um band 44.5% and
