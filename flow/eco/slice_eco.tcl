@@ -8,6 +8,7 @@ source flow/slice/settings.tcl
 source flow/slice/reports.tcl
 source flow/eco/kit.tcl
 source flow/eco/route.tcl
+source flow/eco/legalize.tcl
 
 set build $::env(BUILD_DIR)
 set start $::env(ECO_START)
@@ -39,19 +40,19 @@ set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
-
+# Frozen cells that legalization leaves where they are (flow/eco/legalize.tcl)
+set kept [concat [clock_driver_cells] [critical_cells $eco_keep_margin]]
 
 # =============================================================================
 # Banned hold buffers
 # =============================================================================
 # No legal cell of x1 or more has the delay of HB4xp67 alone: at FF, with
 # 10 ps of input slew, HB4xp67_L takes 32 to 41 ps into 0.72 to 1.44 fF,
-# BUFx2_R 14 to 17 ps and BUFx2_L about 12 ps. ECO 1 used three BUFx2 of the
-# old flavor, eight sites more than the HB4xp67 each, and with the frozen
-# cells locked its new cells were placed up to 29.6 um away and the global
-# route overflowed (runs/slice_eco1.rst). Here each LVT HB4xp67 becomes two
-# BUFx2_R, three sites more than the old cell, and the nine SLVT ones, which
-# the setup trim had swapped for speed, two BUFx2_L. The requirements bound
+# BUFx2_R 14 to 17 ps and BUFx2_L about 12 ps. Three BUFx2 of the old
+# flavor would take eight sites more than the HB4xp67 each, too many to place
+# beside it. Each LVT HB4xp67 becomes two BUFx2_R, three sites more than the
+# old cell, and the nine SLVT ones, which the setup trim had swapped for
+# speed, two BUFx2_L. The requirements bound
 # only the SLVT share, so RVT serves as the hold delay cell of the ECO, and
 # only this buffer of RVT is freed for repair. The first buffer takes the
 # old cell's name and place (two sites narrower), the second goes beside it.
@@ -99,9 +100,9 @@ report_slice "banned cells replaced, before repair"
 # =============================================================================
 # Slew and capacitance at SS first, then setup at SS, then hold at FF with
 # SS loaded beside it, so that no hold buffer takes setup below its margin.
-# Slew is repaired with the margin of the slice's repair on global routes:
-# without it, ECO 2 left clock-gate SE pins at 337.5 ps on the new routes
-# against the 300 ps limit.
+# Slew is repaired with the margin of the slice's repair on global routes,
+# since the new routes of long nets such as the clock gates' SE net come
+# out longer than their estimates.
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal
@@ -119,45 +120,12 @@ if {$left} {
 # =============================================================================
 # Legalization
 # =============================================================================
-# Every standard cell may move, so that the new cells go beside the ones that
-# they serve and their neighbours make room, as little as the legalizer
-# needs. Macros, pins and the outline stay fixed. The frozen cells that moved
-# are counted.
-set start_locations [dict create]
-foreach inst [$block getInsts] {
-  dict set start_locations [$inst getName] [$inst getLocation]
-}
-detailed_placement
-# The legalizer packs the new cells in by pushing their neighbours outward,
-# and in ECO 6 it moved the output inverter of out_data[209] 14 um from its
-# flop and pin (setup -458.4 ps at sign-off). Detailed placement
-# improvement then takes the wire length back down, moving and swapping
-# cells within the legal rows.
-improve_placement
-set changed [dict create]
-set moved 0
-set moved_max 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_masters $name]} {
-    dict set changed $name $inst
-    continue
-  }
-  if {[[$inst getMaster] getName] ne [dict get $start_masters $name]} {
-    dict set changed $name $inst
-  }
-  lassign [dict get $start_locations $name] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  if {$distance > 0} {
-    incr moved
-    set moved_max [expr {max($moved_max, $distance)}]
-    dict set changed $name $inst
-  }
-}
-set changed [dict values $changed]
-puts [format "eco: %d frozen cells moved by legalization, at most %.3f um" $moved [ord::dbu_to_microns $moved_max]]
-
+# The new and resized cells and the frozen cells near them move; the clock
+# network's drivers, the cells of paths within eco_keep_margin of setup and
+# the frozen cells far from any change stay (flow/eco/legalize.tcl).
+# Placement improvement for wire length is not run: it is not timing-driven,
+# and it moves frozen cells far from where the frozen slice was timed.
+set changed [eco_legalize eco $start_masters $kept $eco_neighbour_reach]
 set reroute [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

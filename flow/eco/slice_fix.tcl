@@ -2,19 +2,19 @@
 # slice_fix.tcl
 # Repair on the extracted routes of the slice's kit-update ECO
 # =============================================================================
-# The ECO routes the whole slice again, so its nets are not the frozen ones.
-# ECO 2 and 3 each left two or more clock-gate SE pins over the 300 ps slew
-# limit on the new routes (337.5 ps, then 314.6 ps, after a 15% slew margin
-# before routing), and ECO 3 ended at +0.7 ps of hold after the trim. This
-# stage repairs slew, setup and hold on the ECO's extracted parasitics with
-# the updated rules, moves only the new and resized cells, and routes the
-# whole slice again on the guides, as the slice's own fix stage does.
+# The ECO routes the whole slice again, so its nets are not the frozen ones,
+# and a clock gate's SE pin or a hold path can end past its limit on the new
+# routes. This stage repairs slew, setup and hold on the ECO's extracted
+# parasitics with the updated rules, moves only the new and resized cells and
+# their neighbours, and routes the whole slice again on the guides, as the
+# slice's own fix stage does.
 
 source flow/common/openroad.tcl
 source flow/slice/settings.tcl
 source flow/slice/reports.tcl
 source flow/eco/kit.tcl
 source flow/eco/route.tcl
+source flow/eco/legalize.tcl
 
 set build $::env(BUILD_DIR)
 
@@ -38,6 +38,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Frozen cells that legalization leaves where they are (flow/eco/legalize.tcl)
+set kept [concat [clock_driver_cells] [critical_cells $eco_keep_margin]]
 
 # =============================================================================
 # Repair
@@ -46,10 +48,10 @@ global_route -start_incremental
 
 # Load pins over the slew limit on the extracted routes. The resizer's
 # repair_design sees no wire here (EST-0027: with SPEF read it falls back
-# to wire load models), and in ECO 4 it left the SE net of 13 clock gates,
-# one BUFx24 along 136 um of the slice's lower edge, at 323.7 ps against
-# 300 ps. Each such net gets a buffer in front of its late loads and the
-# loads within slew_reach of them, placed at their centre.
+# to wire load models), and it leaves a long net such as the SE net of the
+# clock gates along the slice's lower edge over the limit. Each such net
+# gets a buffer in front of its late loads and the loads within slew_reach
+# of them, placed at their centre.
 set slew_buffer BUFx4_ASAP7_75t_L
 set slew_reach  20.0
 proc late_slew_pins {} {
@@ -124,84 +126,10 @@ if {$left} {
   utl::error FLW 89 "repair added $left banned instances"
 }
 
-# The new and resized cells move, and so do the cells within neighbour_reach
-# of one, so that the legalizer can make room beside them; every other cell
-# stays where it is routed. With only the changed cells free (ECO 6), an
-# output flop resized to SDFHx2 found no room among its locked neighbours and
-# went 11 um up, which lengthened its clock leaf to 113.7 ps of slew, and the
-# output inverter of out_data[209] went 2 um further from its flop.
-set neighbour_reach 5.0
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [[$inst getMaster] getName] ne [dict get $before $name]} {
-    lappend changed $inst
-  }
-}
-set bin [ord::microns_to_dbu $neighbour_reach]
-set near [dict create]
-foreach inst $changed {
-  lassign [$inst getLocation] x y
-  dict set near "[expr {$x / $bin}],[expr {$y / $bin}]" 1
-}
-set locked  {}
-set freed   0
-set start_locations [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [[$inst getMaster] getName] ne [dict get $before $name]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  dict set start_locations $name [$inst getLocation]
-  lassign [$inst getLocation] x y
-  set column [expr {$x / $bin}]
-  set row    [expr {$y / $bin}]
-  set free 0
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {[dict exists $near "[expr {$column + $dx}],[expr {$row + $dy}]"]} {
-        set free 1
-      }
-    }
-  }
-  if {$free} {
-    incr freed
-  } else {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "fix: [llength $changed] changed cells and $freed cells near them free to move, [llength $locked] locked"
-set change_locations [dict create]
-foreach inst $changed {
-  dict set change_locations [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# Displacements of this legalization
-set moved {}
-dict for {name location} $start_locations {
-  set inst [$block findInst $name]
-  lassign $location x0 y0
-  lassign [$inst getLocation] x1 y1
-  if {$x1 != $x0 || $y1 != $y0} {
-    lappend moved $inst
-  }
-}
-set moved_max 0
-foreach inst $changed {
-  lassign [dict get $change_locations [$inst getName]] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-  set moved_max [expr {max($moved_max, $distance)}]
-  if {$distance > $neighbour_reach} {
-    puts [format "fix: %s (%s) legalized %.3f um from where repair put it" \
-      [$inst getName] [[$inst getMaster] getName] $distance]
-  }
-}
-puts [format "fix: %d cells near them moved; changed cells moved at most %.3f um" [llength $moved] $moved_max]
-set changed [concat $changed $moved]
+# The new and resized cells and the cells near them move; the clock
+# network's drivers, the cells of paths within eco_keep_margin of setup and
+# every other cell stay where they are routed (flow/eco/legalize.tcl).
+set changed [eco_legalize fix $before $kept $eco_neighbour_reach]
 set reroute [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
