@@ -56,10 +56,13 @@ the ECO lies above the 52 +/- 1% band of the project's own check, since the
 outline may not move.
 
 Slice run 31, the present slice, kept only 12 ps of setup for the update.
-Its ECO replaces 2,316 ``HB4xp67`` by the same rule. ECO 7, whose
-legalizations keep cells beside their neighbours, misses output setup by
-19.5 ps on two ``out_mask`` bits and leaves 23 router violations by the
-slice's lower edge (runs/slice_eco4.rst), so it is not signed off.
+Its ECO replaces 2,316 ``HB4xp67`` by the same rule and is not signed off.
+Its best result (ECO 7, runs/slice_eco4.rst) misses output setup by 19.5 ps
+on two ``out_mask`` bits and leaves 23 router violations and 8 LVS shorts by
+the slice's lower edge; its utilization is 53.25%. The pin channels between
+the data SRAMs are full in the frozen slice, and the three more sites that
+each replacement needs there push cells off the paths that they serve
+(runs/slice_eco5.rst).
 
 3 Top (``wcb_top_eco``)
 =======================

@@ -1152,10 +1152,11 @@ the ECO's routes, buffers any net whose loads are over the slew limit,
 repairs setup and hold there with the new and resized cells and the cells
 within 5 um of them free to move, and routes again on the guides. The
 first stage's legalization is followed by detailed placement improvement.
-In ECO 6 of slice run 31 the first legalization took the output inverter
-of ``out_data[209]`` 14 um from its flop, and the second, with only the
-changed cells free, moved a resized output flop 11 um from its clock leaf
-(runs/slice_eco3.rst). ECO 5 passed the slice's sign-off checks with
+On slice run 31 this flow does not close: the pin channels between the data
+SRAMs are full, the three more sites of each replacement there push cells
+10 to 15 um along them, and the improvement that pulls them back shortens
+the clock nets, which lowers the mean arrival that the output budgets are
+set against (runs/slice_eco4.rst, runs/slice_eco5.rst). ECO 5 passed the slice's sign-off checks with
 3,021 cells added and none removed; its figures are in the ECO note (ECO
 Note, section 2).
 

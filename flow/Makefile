@@ -205,7 +205,7 @@ SLICE_ECO_START ?= $(SLICE)/final.odb
 KIT_UPDATE_DIR  ?= build/kit_update
 SLICE_ECO_ENV   := BUILD_DIR=$(SLICE_ECO) SDC_FILE=$(SLICE_SDC) ECO_START=$(SLICE_ECO_START) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 SLICE_ECO_KIT   := $(KIT_UPDATE_DIR)/banned_cells.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)/setRC.tcl
-SLICE_ECO_TCL   := flow/eco/kit.tcl flow/eco/extract.tcl flow/eco/slice_eco.tcl flow/eco/route.tcl flow/eco/legalize.tcl \
+SLICE_ECO_TCL   := flow/eco/kit.tcl flow/eco/extract.tcl flow/eco/slice_eco.tcl flow/eco/route.tcl \
                    flow/eco/final.tcl flow/eco/trim.tcl \
                    flow/slice/trim.tcl flow/slice/reports.tcl flow/slice/settings.tcl $(COMMON_TCL) $(SLICE_SDC) /opt/signoff/sdc.tcl
 
@@ -230,7 +230,7 @@ $(SLICE_ECO)/eco.odb: $(SLICE_ECO)/eco.sha
 
 # Repair on the ECO's own extracted routes, then the whole slice routed again.
 # Its stamp holds the hash of its script and of the ECO's database.
-$(SLICE_ECO)/fix.sha: $(SLICE_ECO)/eco.odb flow/eco/slice_fix.tcl flow/eco/route.tcl flow/eco/legalize.tcl flow/eco/extract.tcl flow/slice/settings.tcl FORCE
+$(SLICE_ECO)/fix.sha: $(SLICE_ECO)/eco.odb flow/eco/slice_fix.tcl flow/eco/route.tcl flow/eco/extract.tcl FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -77,6 +77,7 @@ E3   slice_eco2               33       4        final  X           +7.0    0    
 E5   slice_eco2               33       4        final  X           +6.9    0         +7.3    0         0      7,874  32,014
 E6   slice_eco3               33       4        final  X           -458.4  --        -19.6   0         0      --     --
 E7   slice_eco4               33       4        final  X           -19.5   --        +6.4    0         23     --     --
+E8   slice_eco5               33       4        final  X           -128.5  --        -8.0    0         5      --     --
 ===  =======================  =======  =======  =====  ==========  ======  ========  ======  ========  =====  =====  ======
 
 Global routing was run in runs 11 and 12 only, and found no overflow in
@@ -150,7 +151,11 @@ setup and hold slack over all corners on the updated rules; E4, which
 left a slew miss, was run again as E5 with the same stages before its fix.
 Rows E6 and E7 are the ECO of run 31's final database, with sign-off's
 worst slack (``runs/slice_eco3.rst``, ``runs/slice_eco4.rst``); E7 keeps
-cells beside their neighbours in both legalizations.
+cells beside their neighbours in both legalizations. Row E8
+(``runs/slice_eco5.rst``, commit 75e6cf9) gives the flow's own slack after
+the trim, with no sign-off run: its legalizations kept the clock drivers
+and the cells of critical paths in place and dropped the placement
+improvement.
 
 2 Top
 =====

@@ -87,9 +87,10 @@ LVS fail on the router's 23 violations by the slice's lower edge, which now
 have pending rows, and output setup misses by 19.5 ps on two ``out_mask``
 bits.
 
-5 Not done
-==========
+5 Later
+=======
 
-No third attempt was run in this session. The improvement pass is not
-timing-driven, and bounding its displacement, or running it before the
-repair of the ECO stage rather than after it, would be the next trial.
+The third attempt on run 31, ECO 8 (``runs/slice_eco5.rst``), locked the
+clock drivers and the cells of critical paths and dropped the improvement,
+and missed by more. ECO 7 stays the flow's result and the best figure; the
+causes of its misses are in that record, section 1.

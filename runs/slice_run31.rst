@@ -63,7 +63,8 @@ The whole ``signoff`` run of the final database (three jobs) passed:
    figures: ... synth_cells=25808 die_area_um2=15177 core_area_um2=14674 cell_area_um2=5309.7 ... setup_slack_ns=0.01163 hold_slack_ns=0.008516
    SIGNOFF PASS wcb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-A second whole run with ``--record`` passed the same way and wrote these
+A later whole run on the same database (five jobs, signoff 1.6d) passed
+the same way, 29 checks. A second whole run with ``--record`` passed the same way and wrote these
 figures into ``runs/signoff.csv``. The run's other figures: mutants 93.3% of the slice's draw (control logic
 100%), lines and branches 100%, IR drop 0.22% (estimate, typical SRAM
 view and 2.5 mW a macro), core skew 96.6 ps, port skew 62.4 ps. The project's

@@ -8,7 +8,6 @@ source flow/slice/settings.tcl
 source flow/slice/reports.tcl
 source flow/eco/kit.tcl
 source flow/eco/route.tcl
-source flow/eco/legalize.tcl
 
 set build $::env(BUILD_DIR)
 set start $::env(ECO_START)
@@ -40,8 +39,7 @@ set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
-# Frozen cells that legalization leaves where they are (flow/eco/legalize.tcl)
-set kept [concat [clock_driver_cells] [critical_cells $eco_keep_margin]]
+
 
 # =============================================================================
 # Banned hold buffers
@@ -120,12 +118,46 @@ if {$left} {
 # =============================================================================
 # Legalization
 # =============================================================================
-# The new and resized cells and the frozen cells near them move; the clock
-# network's drivers, the cells of paths within eco_keep_margin of setup and
-# the frozen cells far from any change stay (flow/eco/legalize.tcl).
-# Placement improvement for wire length is not run: it is not timing-driven,
-# and it moves frozen cells far from where the frozen slice was timed.
-set changed [eco_legalize eco $start_masters $kept $eco_neighbour_reach]
+# Every standard cell may move, so that the new cells go beside the ones that
+# they serve and their neighbours make room, as little as the legalizer
+# needs. Macros, pins and the outline stay fixed. The frozen cells that moved
+# are counted.
+set start_locations [dict create]
+foreach inst [$block getInsts] {
+  dict set start_locations [$inst getName] [$inst getLocation]
+}
+detailed_placement
+# The legalizer packs the new cells in by pushing their neighbours outward,
+# up to 14 um along the packed pin channels between the data SRAMs, where an
+# output inverter can be taken from its flop. Detailed placement improvement
+# then takes the wire length back down, moving and swapping cells within the
+# legal rows. It is not timing-driven: it also shortens the clock nets, which
+# moves the mean clock arrival that the port budgets are set against.
+improve_placement
+set changed [dict create]
+set moved 0
+set moved_max 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    dict set changed $name $inst
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [dict get $start_masters $name]} {
+    dict set changed $name $inst
+  }
+  lassign [dict get $start_locations $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$distance > 0} {
+    incr moved
+    set moved_max [expr {max($moved_max, $distance)}]
+    dict set changed $name $inst
+  }
+}
+set changed [dict values $changed]
+puts [format "eco: %d frozen cells moved by legalization, at most %.3f um" $moved [ord::dbu_to_microns $moved_max]]
+
 set reroute [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

@@ -14,7 +14,6 @@ source flow/slice/settings.tcl
 source flow/slice/reports.tcl
 source flow/eco/kit.tcl
 source flow/eco/route.tcl
-source flow/eco/legalize.tcl
 
 set build $::env(BUILD_DIR)
 
@@ -38,8 +37,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# Frozen cells that legalization leaves where they are (flow/eco/legalize.tcl)
-set kept [concat [clock_driver_cells] [critical_cells $eco_keep_margin]]
 
 # =============================================================================
 # Repair
@@ -126,10 +123,83 @@ if {$left} {
   utl::error FLW 89 "repair added $left banned instances"
 }
 
-# The new and resized cells and the cells near them move; the clock
-# network's drivers, the cells of paths within eco_keep_margin of setup and
-# every other cell stay where they are routed (flow/eco/legalize.tcl).
-set changed [eco_legalize fix $before $kept $eco_neighbour_reach]
+# The new and resized cells move, and so do the cells within neighbour_reach
+# of one, so that the legalizer can make room beside them; every other cell
+# stays where it is routed. With only the changed cells free, a resized
+# output flop finds no room among locked neighbours and goes far enough to
+# lengthen its clock leaf past the slew limit.
+set neighbour_reach 5.0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [[$inst getMaster] getName] ne [dict get $before $name]} {
+    lappend changed $inst
+  }
+}
+set bin [ord::microns_to_dbu $neighbour_reach]
+set near [dict create]
+foreach inst $changed {
+  lassign [$inst getLocation] x y
+  dict set near "[expr {$x / $bin}],[expr {$y / $bin}]" 1
+}
+set locked  {}
+set freed   0
+set start_locations [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [[$inst getMaster] getName] ne [dict get $before $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  dict set start_locations $name [$inst getLocation]
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $bin}]
+  set row    [expr {$y / $bin}]
+  set free 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {[dict exists $near "[expr {$column + $dx}],[expr {$row + $dy}]"]} {
+        set free 1
+      }
+    }
+  }
+  if {$free} {
+    incr freed
+  } else {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "fix: [llength $changed] changed cells and $freed cells near them free to move, [llength $locked] locked"
+set change_locations [dict create]
+foreach inst $changed {
+  dict set change_locations [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# Displacements of this legalization
+set moved {}
+dict for {name location} $start_locations {
+  set inst [$block findInst $name]
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {$x1 != $x0 || $y1 != $y0} {
+    lappend moved $inst
+  }
+}
+set moved_max 0
+foreach inst $changed {
+  lassign [dict get $change_locations [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set moved_max [expr {max($moved_max, $distance)}]
+  if {$distance > $neighbour_reach} {
+    puts [format "fix: %s (%s) legalized %.3f um from where repair put it" \
+      [$inst getName] [[$inst getMaster] getName] $distance]
+  }
+}
+puts [format "fix: %d cells near them moved; changed cells moved at most %.3f um" [llength $moved] $moved_max]
+set changed [concat $changed $moved]
 set reroute [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

@@ -93,13 +93,6 @@ set eco_setup_margin       25
 set trim_setup_margin      30
 set eco_hold_margin        10
 
-# Legalization in the ECO stages (flow/eco/legalize.tcl): frozen cells
-# within eco_neighbour_reach of a changed cell may move; the cells of paths
-# within eco_keep_margin of setup at the stage's start stay, as do the clock
-# network's drivers.
-set eco_neighbour_reach    5.0
-set eco_keep_margin        30
-
 # Largest group of flops behind one clock gate. With 48 the free flops came
 # to 367 to 389 ps at SS and the gated ones to 338 to 416 ps, where the
 # uncloned 600-flop groups reached 594 ps.

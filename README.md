@@ -40,15 +40,24 @@ closure aims at 25 ps. The project's scan shift, four-state simulation,
 SLVT share and utilization checks pass on it.
 
 The slice's kit-update ECO (`make slice-kit-eco`) on run 31 replaces all
-2,316 banned `HB4xp67`. ECO 7 (`runs/slice_eco4.rst`)
-keeps cells beside their neighbours in both legalizations, which ECO 6 had
-not (there the output inverter of `out_data[209]` moved 14 um from its flop,
--458.4 ps). ECO 7's sign-off passes hold, clocks, electrical, DRC, IR drop,
-equivalence and frozen, but fails output setup by 19.5 ps on two
-`out_mask` bits and routing and LVS on the fix stage's 23 router violations
-by the slice's lower edge, so the present slice has no signed-off ECO. The
-ECO of run 30's slice (ECO 5, `runs/slice_eco2.rst`, commit 96a74cb) had
-passed.
+2,316 banned `HB4xp67` and is **not signed off** after three attempts. Its
+flow gives ECO 7 (`runs/slice_eco4.rst`), the best of them: sign-off passes
+hold, clocks, electrical, DRC, IR drop, equivalence and frozen, but fails
+output setup by 19.5 ps on two `out_mask` bits and routing and LVS on the
+fix stage's 23 router violations by the slice's lower edge, and the
+project's utilization check reads 53.25%. The cause lies in the frozen
+slice: the pin channels between the data SRAMs are full, each replaced cell
+needs three more sites there, and legalization pushes cells 10 to 15 um
+along them, off the paths that they serve. ECO 7's placement improvement
+pulls them back but shortens the clock nets, which lowers the mean arrival
+that the output budgets are set against (45 ps of required time).
+ECO 8 (`runs/slice_eco5.rst`, commit 75e6cf9) locked the clock drivers and
+the cells of critical paths and dropped the improvement, and missed by
+128.5 ps in the flow. ECO 6 missed by 458.4 ps. The ECO of run 30's slice
+(ECO 5, `runs/slice_eco2.rst`, commit 96a74cb) had passed. Closing it needs
+room in the channels (one buffer per banned cell with hold repaired where
+it falls short, or a slice run that keeps room there and 25 ps of setup),
+which no run has tried.
 
 The top (run 39, `runs/top_run39.rst`) has its inbound pins on both inner
 edges of the notch: data, byte enables and address on the hub's lower edge,
@@ -78,7 +87,9 @@ report, a review finding or a failing test, named in its commit.
 ## Targets and measured results
 
 Each figure names the run behind it. Runs are listed in `runs/runs.rst`.
-Slice run 31 and its ECO 6 ran at commit d09b5a6, ECO 7 at commit 558316b,
+Slice run 31 and its ECO 6 ran at commit d09b5a6, ECO 7 at commit 558316b
+(the present ECO scripts differ from it in comments only), ECO 8 at commit
+75e6cf9,
 top run 38 at commit 6eb0a78 and top run 39 at commit 558316b.
 Timing figures at placement use ideal clocks and the SS corner with 5%
 derate and the specification's uncertainty; figures on paths through an
@@ -110,7 +121,7 @@ SRAM rest on its typical-only Liberty (derated 10%) and are estimates.
 | Static IR drop, top grid | 2.5% per rail for the top, 3% with the slice | `signoff` IR on the bump sources of the present outline: 2.911% on VDD by the notch's inner corner (missed; run 38 with its fix stage 2.777%), VSS within 2.5%; the project's IR split 3.135% against 3% (missed); own grid analysis on run 39's placement at TT with 233 mW assumed: 3.01% VDD, 3.04% with the seven-row via stacks (estimate) | top run 39, `runs/top_run39.rst` |
 | Clocks 850 and 400 MHz: setup and hold at SS and FF, both modes | no negative slack | slice run 31: passed in both modes at SS and FF (setup +11.6 ps, hold +8.5 ps); top run 39: setup -84.6 ps at SS on the scan input fed by `scan_in[0]` (functional paths of the release buffer up to -21.9 ps), hold -0.6 ps at FF on one scan input; run 38 with its fix stage: -57.3 ps and -18.7 ps | slice run 31, top run 39, `signoff` (slack) |
 | Core skew across the hierarchy | at most 100 ps | run 39 flat over all 67,853 core sinks with both levels' parasitics: 143.1 ps at SS and 132.4 ps at FF (own check, missed; run 38: 154.6 and 134.7 ps); the top's flops alone 66.1 and 71.6 ps on the global routes, 87.3 and 85.0 ps on the extraction (flow report) | top run 39, `runs/top_run39.rst` |
-| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 7 on slice run 31: 2,316 banned `HB4xp67` replaced; frozen, equivalence, hold (+6.4 ps at FF), clocks, electrical, DRC and IR drop passed; output setup -19.5 ps at SS on `out_mask[22]`, 23 router violations and 8 LVS shorts (`signoff`, missed); ECO 6: -458.4 ps. ECO 5 on slice run 30 (commit 96a74cb): setup +6.9 ps, hold +7.3 ps, **SIGNOFF PASS** (30 checks) | slice ECO 7, `runs/slice_eco4.rst`; ECO 6, `runs/slice_eco3.rst`; ECO 5, `runs/slice_eco2.rst` |
+| Slice after the kit-update ECO | no banned cell, same targets, no pin, macro or outline moved | ECO 7 on slice run 31: 2,316 banned `HB4xp67` replaced; frozen, equivalence, hold (+6.4 ps at FF), clocks, electrical, DRC and IR drop passed; output setup -19.5 ps at SS on `out_mask[22]`, 23 router violations and 8 LVS shorts (`signoff`, missed), utilization 53.25% (own check, missed); ECO 8: -128.5 ps and hold -8.0 ps after the trim (flow report, no sign-off run); ECO 6: -458.4 ps. ECO 5 on slice run 30 (commit 96a74cb): setup +6.9 ps, hold +7.3 ps, **SIGNOFF PASS** (30 checks) | slice ECO 7, `runs/slice_eco4.rst`; ECO 8, `runs/slice_eco5.rst`; ECO 6, `runs/slice_eco3.rst`; ECO 5, `runs/slice_eco2.rst` |
 | IR drop at sign-off, DRC, LVS, equivalence, crossings | as locked | slice run 31: all passed, **SIGNOFF PASS** for `wcb_slice` (power and IR drop are estimates on the SRAM's typical view and 2.5 mW); top run 39: equivalence, RTL, crossings, power, gate-level simulation, grid, placement, macros, structure and levels passed; **SIGNOFF OPEN** with IR drop 2.911% on VDD, LVS 28 shorts and routing from the router's violations, DRC 5 rules (M6.W.2 at the grid's via stacks, 460 markers, fixed in the flow after the run, and 27 router markers); run 38 with its fix stage, DRC included: 13 rules, 85 LVS shorts | slice run 31, top runs 39 and 38, `signoff` |
 
 ## Using the repository
