@@ -90,6 +90,11 @@ bits.
 5 Later
 =======
 
+A whole ``signoff`` run on ECO 7's final database with the present pending
+rows (six jobs, 28 minutes, signoff 1.6d) ended ``SIGNOFF OPEN
+wcb_slice_eco: 26 passed; open: routing, lvs, slack, record``: every failure
+lies under a pending row, and electrical, clocks and DRC pass.
+
 The third attempt on run 31, ECO 8 (``runs/slice_eco5.rst``), locked the
 clock drivers and the cells of critical paths and dropped the improvement,
 and missed by more. ECO 7 stays the flow's result and the best figure; the

@@ -44,7 +44,8 @@ The slice's kit-update ECO (`make slice-kit-eco`) on run 31 replaces all
 flow gives ECO 7 (`runs/slice_eco4.rst`), the best of them: sign-off passes
 hold, clocks, electrical, DRC, IR drop, equivalence and frozen, but fails
 output setup by 19.5 ps on two `out_mask` bits and routing and LVS on the
-fix stage's 23 router violations by the slice's lower edge, and the
+fix stage's 23 router violations by the slice's lower edge (SIGNOFF OPEN:
+every failure is a pending row), and the
 project's utilization check reads 53.25%. The cause lies in the frozen
 slice: the pin channels between the data SRAMs are full, each replaced cell
 needs three more sites there, and legalization pushes cells 10 to 15 um
