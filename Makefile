@@ -51,13 +51,16 @@ slice-eco-checks:
 	exit $$status
 
 # Every level from a clean checkout to GDS and the slice's kit-update ECO,
-# then the sign-off runs and the project's own checks. Each of those runs
-# even when one before it fails, and the target fails if any did. The top's
+# then the sign-off runs and the project's own checks. Each step runs even
+# when one before it fails (a step that needs a failed step's database then
+# fails in its turn), and the target fails if any did. The slice and its
+# views are made in a make run of their own, before the ECO and the top. The top's
 # ECO has no stage yet. It takes hours, so it stays out of CI.
 signoff:
-	$(FLOW) slice-gds slice-views top-gds
 	status=0; \
+	$(FLOW) slice-gds slice-views || status=1; \
 	$(MAKE) slice-kit-eco || status=1; \
+	$(FLOW) top-gds || status=1; \
 	$(SIGNOFF) run signoff/wcb_slice.toml --out build/signoff/wcb_slice -j $(NUM_THREADS) || status=1; \
 	$(SIGNOFF) run signoff/wcb_slice_eco.toml --out build/signoff/wcb_slice_eco -j $(NUM_THREADS) || status=1; \
 	$(SIGNOFF) run signoff/wcb_top.toml --out build/signoff/wcb_top -j $(NUM_THREADS) || status=1; \

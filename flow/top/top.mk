@@ -33,18 +33,20 @@ TOP_ENV = TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(TOP_NUM_THREADS) \
 # -----------------------------------------------------------------------------
 TOP_SETUP := flow/common/platform.tcl flow/common/openroad.tcl flow/top/setup.tcl flow/top/settings.tcl
 TOP_CHECKS := flow/common/checks.tcl flow/top/checks.tcl
+TOP_VIEW_LIBS := $(SLICE_VIEWS)/wcb_slice_SS.lib $(SLICE_VIEWS)/wcb_slice_FF.lib
 TOP_VIEWS  := flow/common/platform.tcl flow/common/openroad.tcl flow/top/views.tcl flow/top/settings.tcl \
-	$(SLICE_VIEWS)/wcb_slice_SS.lib $(SLICE_VIEWS)/wcb_slice_FF.lib
+	$(TOP_VIEW_LIBS)
 SLICE_GDS  ?= $(SLICE_BUILD)/final.gds
 
 top_synth_inputs     = flow/top/synth.tcl flow/top/link.tcl flow/common/platform.tcl \
 	flow/common/openroad.tcl $(TOP_RTL_FILES) $(SLICE_LEF)
 top_floorplan_inputs = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/route_view.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc \
-	$(TOP_BUILD)/synth.odb $(wildcard $(SLICE_LIB)) $(SLICE_ROUTE)
+	$(TOP_BUILD)/synth.odb $(SLICE_LIB) $(SLICE_ROUTE)
 top_pdn_inputs       = flow/top/pdn.tcl $(TOP_SETUP) $(TOP_CHECKS) $(TOP_BUILD)/floorplan.odb
 top_place_inputs     = flow/top/place.tcl $(TOP_SETUP) $(TOP_CHECKS) flow/sdc/wcb_top.func.sdc \
-	$(TOP_BUILD)/pdn.odb $(wildcard $(SLICE_LIB)) flow/top/route_view.tcl $(SLICE_ROUTE)
-top_ir_inputs        = flow/top/ir.tcl scripts/ir_sources.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
+	$(TOP_BUILD)/pdn.odb $(SLICE_LIB) flow/top/route_view.tcl $(SLICE_ROUTE)
+top_ir_inputs        = flow/top/ir.tcl scripts/ir_sources.tcl $(TOP_SETUP) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb \
+	$(SLICE_VIEWS)/wcb_slice_TT.lib
 top_scan_inputs      = flow/top/scan.tcl $(TOP_VIEWS) flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/place.odb
 top_cts_inputs       = flow/top/cts.tcl flow/top/reports.tcl flow/top/balance.tcl flow/slice/clock_gates.tcl $(TOP_VIEWS) $(TOP_CHECKS) \
 	flow/sdc/wcb_top.func.sdc $(TOP_BUILD)/scan.odb flow/top/route_view.tcl $(SLICE_ROUTE)
@@ -65,19 +67,23 @@ top_lib_inputs       = flow/top/slice_views.tcl flow/common/platform.tcl flow/co
 	$(or $(wildcard $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final_*.spef),$(SLICE_BUILD)/place.odb)
 
 # What each stage needs built first. The slice's databases are hashed but
-# never made from here: they belong to the slice flow.
+# never made from here: they belong to the slice flow. The slice's timing
+# models are made from here, from the placed slice (the routed one once it
+# exists), and every stage from the floorplan on needs them: without them
+# the paths into and out of the slices have no arcs, and the placement's
+# constraint check stops on the endpoints that this leaves unconstrained.
 top_synth_needs     = $(SLICE_LEF)
-top_floorplan_needs = $(TOP_BUILD)/synth.odb $(SLICE_ROUTE)
+top_floorplan_needs = $(TOP_BUILD)/synth.odb $(SLICE_ROUTE) $(SLICE_LIB)
 top_pdn_needs       = $(TOP_BUILD)/floorplan.odb
-top_place_needs     = $(TOP_BUILD)/pdn.odb $(SLICE_ROUTE)
-top_ir_needs        = $(TOP_BUILD)/place.odb
-top_scan_needs      = $(TOP_BUILD)/place.odb
-top_cts_needs       = $(TOP_BUILD)/scan.odb $(SLICE_ROUTE)
-top_grt_needs       = $(TOP_BUILD)/cts.odb $(SLICE_ROUTE)
-top_repair_needs    = $(TOP_BUILD)/grt.odb $(SLICE_ROUTE)
-top_route_needs     = $(TOP_BUILD)/repair.odb
-top_fix_needs       = $(TOP_BUILD)/route.odb $(SLICE_ROUTE)
-top_final_needs     = $(TOP_BUILD)/fix.odb
+top_place_needs     = $(TOP_BUILD)/pdn.odb $(SLICE_ROUTE) $(SLICE_LIB)
+top_ir_needs        = $(TOP_BUILD)/place.odb $(SLICE_VIEWS)/wcb_slice_TT.lib
+top_scan_needs      = $(TOP_BUILD)/place.odb $(TOP_VIEW_LIBS)
+top_cts_needs       = $(TOP_BUILD)/scan.odb $(SLICE_ROUTE) $(TOP_VIEW_LIBS)
+top_grt_needs       = $(TOP_BUILD)/cts.odb $(SLICE_ROUTE) $(TOP_VIEW_LIBS)
+top_repair_needs    = $(TOP_BUILD)/grt.odb $(SLICE_ROUTE) $(TOP_VIEW_LIBS)
+top_route_needs     = $(TOP_BUILD)/repair.odb $(TOP_VIEW_LIBS)
+top_fix_needs       = $(TOP_BUILD)/route.odb $(SLICE_ROUTE) $(TOP_VIEW_LIBS)
+top_final_needs     = $(TOP_BUILD)/fix.odb $(TOP_VIEW_LIBS)
 top_gds_needs       = $(TOP_BUILD)/final.odb
 
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -204,10 +210,12 @@ check-floorplan-top: $(TOP_BUILD)/scan.odb
 # Slice views
 # -----------------------------------------------------------------------------
 # The abstract comes from the slice's grid database (its floorplan before
-# that), the timing models from the placed slice, one corner a session.
-# The session that writes the abstract also writes the route view.
-SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_ROUTE) $(if $(wildcard $(SLICE_BUILD)/place.odb),\
-	$(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/wcb_slice_$(corner).lib))
+# that), the timing models from the routed slice and its extraction (the
+# placed slice before that), one corner a session. The session that writes
+# the abstract also writes the route view. The timing models are always
+# among the views: their stamp stops on a slice that is not yet placed.
+SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_ROUTE) \
+	$(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/wcb_slice_$(corner).lib)
 
 slice-views: $(SLICE_VIEW_FILES)
 

@@ -138,11 +138,11 @@ at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`.
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make model` | Both Murphi models (outside CI) |
 | `make slice` | The slice flow to GDS, stage by stage, into `build/wcb_slice` (synthesis, floorplan, grid, placement, scan, clock tree, global route, repair on global routes at SS and then at FF, detailed route, threshold-voltage swaps on the routed database, the fix stage (hold buffers at FF, upsized slew drivers and a new route on the guides), extraction, stream) |
-| `make top` | The top flow to GDS, stage by stage, into `build/wcb_top` (synthesis, floorplan, grid, placement, scan, clock tree, global route with the clock balance, repair on the global routes, detailed route, the fix stage (repair on the extracted routes, every net routed again on the guides, fillers), extraction, the trim of threshold-voltage swaps, stream with the slice's GDS merged); it needs the slice's GDS and its views (`make -f flow/Makefile slice-views`) |
+| `make top` | The top flow to GDS, stage by stage, into `build/wcb_top` (synthesis, floorplan, grid, placement, scan, clock tree, global route with the clock balance, repair on the global routes, detailed route, the fix stage (repair on the extracted routes, every net routed again on the guides, fillers), extraction, the trim of threshold-voltage swaps, stream with the slice's GDS merged); it needs the slice built (`make slice`) and makes the slice's views itself (`make -f flow/Makefile slice-views`: the abstract, the route view and a timing model per corner) |
 | `make slice-kit-eco` | The kit update's copies (`make kit-update`) and the slice's ECO on its frozen database, into `build/wcb_slice_eco` (replacement, repair, route; repair on its own extracted routes and a second route; extraction, setup trim, stream) |
 | `make slice-eco-checks` | The project's own checks on the slice's ECO database: no banned instance, design figures, scan shift and four-state |
 | `make handoff` | The hand-off views of each state into `build/handoff` (GDS, netlist, SPEF per corner, the slice's LEF and Liberty per corner, SDC per mode); it stops at the top, which is not routed |
-| `make signoff` | Both levels from a clean checkout to GDS and the slice's ECO, the whole `signoff` run of each level, and the project's own checks below; it takes hours and stays out of CI |
+| `make signoff` | Both levels from a clean checkout to GDS and the slice's ECO, the whole `signoff` run of each level, and the project's own checks below; each step runs even when one before it fails, and the target fails if any did; it takes hours and stays out of CI |
 | `make scan-shift-slice`, `make four-state-slice` (and `-top`) | The project's own netlist simulations of a level's final netlist: a shift through every scan chain, and a four-state run in which no control output is unknown after reset |
 | `make own-checks-slice`, `make own-checks-top` | The project's own checks of the final databases: flat timing and core skew across the hierarchy, SLVT share, utilization, channels, cell counts and the IR split |
 
