@@ -35,7 +35,8 @@ Script                  Measures                                      Limit
 
 The make targets below are defined in ``scripts/own_checks.mk``. Each fails
 when one of its checks fails or cannot run, and writes its logs and reports
-to ``build/own_checks``.
+to ``build/own_checks``. A target of several checks runs each of them even
+when one before it fails.
 
 ====================  ================================================================
 Target                Runs

@@ -266,6 +266,12 @@ Run  Record                Stage   Parasitics  WNS      TNS       Hold    Overfl
 39   top_run39             repair  G           -80.2    --        -7.0    --        --      --       49,794
 39   top_run39             route   --          --       --        --      --        988     --       49,794
 39   top_run39             final   X           -82.9    --        -0.6    --        669     --       50,420
+40   clean_checkout        place   P           +26.3    0         --      --        --      --       --
+40   clean_checkout        cts     G           -66.7    --        -21.0   --        --      --       49,168
+40   clean_checkout        grt     G           -57.4    --        -16.6   0         --      --       49,278
+40   clean_checkout        repair  G           -44.5    --        -3.7    --        --      --       49,586
+40   clean_checkout        route   --          --       --        --      --        753     --       49,586
+40   clean_checkout        final   X           -53.5    --        +6.6    --        514     --       50,287
 ===  ====================  ======  ==========  =======  ========  ======  ========  ======  =======  ======
 
 Runs 1 and 8 stopped in global placement with unit fences. Run 2 stopped at
@@ -388,3 +394,11 @@ by channel row (``runs/top_run39.rst``). It starts from run 38's grid
 database. Its final row is the extraction after the fix stage and the
 trim, as the trim's session reads it, with the fix stage's router
 violations; it was judged by a whole sign-off.
+
+Run 40 is the top flow of ``make signoff`` from a clean clone of commit
+daa48f0, with every stage made anew (``runs/clean_checkout.rst``). Its
+scripts are run 39's, with the grid's via stacks limited to seven rows
+(commit ba8f2d9) and the trim's single read of the RVT buffer views, and
+synthesis, floorplan and grid are made anew from the slice views of the
+clean run. Its grt row is after the clock balance; its final row is
+the trim's, with the fix stage's router violations.

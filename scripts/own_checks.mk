@@ -32,11 +32,23 @@ OWN_FLAT_SECONDS   ?= 10800
 .PHONY: own-checks own-checks-slice own-checks-top
 .PHONY: own-figures-slice own-figures-top own-flat-SS own-flat-FF own-ir-split
 
-own-checks: own-checks-slice own-checks-top
+# Each check runs even when one before it fails, and the target fails if
+# any did
+own-checks:
+	status=0; \
+	for check in own-checks-slice own-checks-top; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 own-checks-slice: own-figures-slice
 
-own-checks-top: own-figures-top own-flat-SS own-flat-FF own-ir-split
+own-checks-top:
+	status=0; \
+	for check in own-figures-top own-flat-SS own-flat-FF own-ir-split; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Design figures of each level
