@@ -83,7 +83,11 @@ matched:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS wcb_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The project's scan shift, four-state run and design figures passed on it.
+A second whole run on the same database from the project's own checkout,
+where the locked limits are compared (six jobs, 16 minutes), ended
+``SIGNOFF PASS wcb_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``. The project's scan shift, four-state run and
+design figures passed on it.
 
 4 Slice ECO
 ===========
